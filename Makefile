@@ -1,0 +1,2 @@
+# Collective-reduction engine
+include $(sort $(wildcard mk/*.mk))
