@@ -1,0 +1,268 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below was shown with
+a failing case, and the plan was changed. The last column names the test or
+run that covers the fix. A test named there that has not yet passed is listed
+as open in the project's pending list.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Two flows reach one line five cycles apart. The earlier sum is written
+       on the edge that samples the later read, so the read returns the old
+       word. With forwarding from S5 to S7 and one write-back register only,
+       the earlier contribution is lost and the chunk still drains as
+       ``done``.
+     - high
+     - S4 forwards from S7 and from two write-history registers, W1 and W2,
+       which covers every write that lands on or after the read edge. A
+       match wins over the written mask and the macro data.
+     - Slice bench run ``spacing``: two and four flows on one chunk at
+       same-line spacings 1 to 10, checked against the bench's model, with
+       the macro model returning X for a read and a write of one word on one
+       edge. The accumulate pipeline model checks spacings 1 to 6.
+   * - R2
+     - Eight slots are open and the next contribution opens a ninth chunk.
+       Holding ``rx_ready`` low until a slot frees blocks the contributions
+       that would complete the eight, so all eight time out.
+     - high
+     - No contribution waits for a slot: it is dropped and reported once.
+       Chunk descriptors take their slots as they pass, and ``cd_in_ready``
+       is low while no slot is free, so the local node never opens a ninth
+       chunk. The interface states the window of eight for the rail side.
+     - Slice bench run ``window``: local contributions nine chunks behind
+       the peers. The chunk protocol model checks for deadlock.
+   * - R3
+     - A silent flow's slot times out and is given to another chunk, and the
+       flow resumes into the new chunk's lines. A drain held by ``tx_ready``
+       meets the slot timeout in mid-frame.
+     - high
+     - Freeing a slot closes every flow bound to it. A contribution counts
+       at its last beat. The slot timer runs only while collecting. A drain
+       timeout reports once and keeps its frame.
+     - Slice bench runs ``framing`` (a flow resuming after its slot was
+       reused, a missing ``rx_eop``) and ``drain`` (``tx_ready`` low
+       mid-drain for twice the timeout). The chunk protocol model checks
+       that a slot is never reused while bound.
+   * - R4
+     - A collective times out and the host posts the same identifier again.
+       A slot holding old contributions joins the new chunk, which drains a
+       mixed sum as ``done``. Two live entries with one identifier would
+       count every report twice.
+     - medium
+     - A descriptor whose identifier is taken gets a ``busy`` record and is
+       not started. An entry that ended with an error keeps its identifier
+       while any slot or queued descriptor carries it (see C6). Reuse while
+       peers can still send is a software rule in the integration notes.
+     - Top bench run ``identifier``: a taken identifier gets ``busy`` and
+       nothing is issued; reuse after a clean completion gives correct sums.
+   * - R5
+     - A core reset alone, shorter than the APB timeout, falls in a write.
+       The core leaves reset, sees the request still held, writes the fresh
+       register bank and acknowledges OKAY. A longer core reset ends the
+       access with an error, but the held request lands later.
+     - high
+     - The core reset is synchronized into the APB domain. While it is seen,
+       accesses end at once with ``apb_pslverr`` and the request is
+       withdrawn. The register bank acts only on a request edge seen after
+       its reset. Minimum reset lengths are given in both clocks.
+     - Top bench run ``apb_reset``: a core reset at its minimum length,
+       starting in each core cycle of a write and of a read.
+   * - R6
+     - Sixteen 1 MB collectives share the rails. The last one's first
+       ``done`` on a rail comes about 490,000 cycles after it starts,
+       although the rail reports every 256 cycles, so a silence timer for
+       each collective fails a busy rail.
+     - high
+     - One silence timer for each rail, restarted by any report from it. On
+       expiry only the entries with chunks due on that rail end.
+     - Top bench run ``collectives``: many collectives sharing the rails
+       with a short timeout end cleanly, then one rail is stopped and only
+       the entries due there end, with that rail in the silent mask.
+   * - R7
+     - Three or four flows in lockstep reach one line one cycle apart. The
+       stall adds two cycles for each predecessor, so the last beat is
+       written 12 to 14 cycles after it is taken.
+     - medium
+     - The requirement's traffic has beats of one line four or more cycles
+       apart, and for it every sum is written 8 cycles after the beat is
+       taken. Closer beats are summed correctly but stall the input. The
+       interface states the worst case.
+     - Slice bench run ``workload`` prints ``accumulate_latency_cycles``;
+       run ``spacing`` checks lockstep traffic of two, three and four flows
+       and prints its own worst latency.
+   * - R8
+     - The kit's simulation model of ``fakeregfile_128x64`` is a
+       single-port RAM that ORs each write into the word, so a slice netlist
+       does not elaborate against it, and an element updated from 1.0 to 2.0
+       would read infinity.
+     - high
+     - The project writes the macro's model from its Liberty pins: 1R1W, a
+       write that replaces the word under ``wmask_in``, and X for a read and
+       a write of one word on one edge. Figures that rest on this model or
+       on its typical-only timing are estimates.
+     - Gate-level simulation of the slice netlist with this model (sign-off
+       ``gatesim``).
+   * - R9
+     - The tracker as first planned holds about 5,600 flops at 16 entries,
+       so the top comes near 29,000 cells and its flops fill the strip below
+       slices 3 and 4.
+     - medium
+     - The silence timer of each rail (R6) removes most of them. Each rail's
+       share of the tracker sits below its own slice. The top's estimate,
+       its strip height and ``COLLECTIVES`` follow the first synthesis.
+     - Synthesis of ``cre_top`` at ``COLLECTIVES`` 8, 16 and 24 with cells
+       for each module; ``signoff run --early`` on ``cre_top``; the floorplan
+       check.
+
+Lesser doubts
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 25 25
+
+   * - id
+     - doubt
+     - answer
+     - test or run
+   * - D1
+     - Done, drop and timeout events can fall in one cycle on a report port
+       that has no ready.
+     - An eight-entry report queue with a fixed order of events in a cycle.
+     - Slice bench runs ``framing`` and ``random``.
+   * - D2
+     - A tracker entry can end on a silent rail while the segmenter is still
+       issuing its chunks.
+     - The segmenter stops issuing, and each rail discards the ended
+       collective's queued descriptors (C3).
+     - Top bench run ``dead_rail``.
+   * - D3
+     - The core reset is synchronized and pipelined, so readies stay high
+       for a few cycles after ``core_rst_n`` falls.
+     - The interface states, port by port, the edges at which the logic is
+       in reset.
+     - Top bench run ``resets``.
+   * - D4
+     - An RVT clock chain of the planned shape reads 560 to 620 ps of
+       insertion at the slow corner.
+     - Clock buffers and flops are LVT.
+     - Clock-tree runs, and the insertion script of ``make signoff``.
+   * - D5
+     - The slice is 53% full before taps, hold buffers, the tree and repair.
+     - The outline is sized from the placed area.
+     - Floorplan check in CI; slice utilization script.
+   * - D6
+     - The top's 1.75% of IR drop holds only with feed points about 50 um
+       apart.
+     - The integration notes state the feed points, and the run measures
+       the drop.
+     - Sign-off ``ir`` at the top.
+   * - D7
+     - A complete slot can wait to drain while the other slot of its bank
+       takes every read.
+     - The slot chooser prefers a bank with both slots free. The wait is
+       bounded by the neighbour's fill.
+     - Slice bench run ``drain``.
+   * - D8
+     - S1 holds the CRC check, lookup, allocation and hazard check in one
+       cycle.
+     - The header check and the key match are computed from the skid
+       buffer's head a cycle early, with a bypass for a slot taken in S1.
+     - Placed timing of the slice.
+   * - D9
+     - The chunk descriptor must carry the slot key and what the rail
+       transmitter needs to fetch the local data.
+     - The interface gives its field map, with the chunk's address.
+     - Top bench checks every descriptor's fields.
+   * - D10
+     - Interleaved flows in lockstep are a likely rail pattern and give a
+       spacing below four.
+     - The interface states the spacing rule and the rates of lockstep
+       traffic.
+     - Slice bench run ``spacing``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below.
+The interface was written with their fixes, so the design was built with
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - Peers run ahead, and their first contributions take all eight slots
+       before the local descriptors arrive. With ``cd_in_ready`` low while
+       every slot is taken, the descriptor of chunk 0 cannot pass, the local
+       contribution is never sent, and all eight slots time out.
+     - high
+     - The descriptor is registered and looked up. It joins a slot that
+       already holds its key, whether or not a slot is free, and waits only
+       when its chunk has no slot and none is free.
+     - Slice bench run ``window``.
+   * - C2
+     - A contribution is cut off after 30 summed beats by a new ``rx_sop``,
+       and its resend is counted as well, so lines 0 to 29 hold it twice. An
+       ``rx_eop`` on beat 50 is counted as a whole contribution. Both drain
+       as ``done``.
+     - high
+     - Any length but 64 beats breaks framing. A contribution that breaks
+       framing after a summed beat fails its slot, which is freed without
+       draining and reported as ``failed``.
+     - Slice bench run ``framing``; the chunk protocol model.
+   * - C3
+     - Rail 3's transmitter stops. Its queue fills, and the segmenter waits
+       for good at the next rail 3 chunk, even after the collective has
+       timed out, so no collective can start on any rail.
+     - high
+     - When an entry ends, the segmenter stops issuing it, and each rail
+       discards its queued descriptors at the head of the queue. A
+       descriptor already offered to the slice is not withdrawn.
+     - Top bench run ``dead_rail``.
+   * - C4
+     - One contribution of collective A is dropped, so its slot times out
+       and reports ``timeout``. The tracker counts only ``done``, and the
+       rail stays busy with collective B, so the silence timer never expires
+       and A never ends.
+     - high
+     - A ``timeout``, ``failed`` or ``stall`` report that matches an active
+       entry ends it with ``failed``.
+     - Top bench run ``dead_rail``.
+   * - C5
+     - The silence timer counts idle time. A collective that starts shortly
+       before an idle timer expires ends as silent after a few cycles.
+     - medium
+     - Each rail's timer is held at zero while no active entry has chunks
+       due on that rail.
+     - Top bench run ``dead_rail``.
+   * - C6
+     - A collective ends by silence while one of its chunks is complete but
+       held in a slice by ``tx_ready``. Its identifier is freed, a new
+       collective reuses it, the held chunk joins the new descriptor and its
+       old sum is counted as ``done`` for the new collective.
+     - high
+     - An entry that ends keeps its identifier while any slot or queued
+       descriptor on any rail still carries it. The tracker counts these
+       from the queue pushes and the ``open``, ``join`` and terminal
+       reports.
+     - Top bench run ``identifier``.

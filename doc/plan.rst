@@ -1,0 +1,309 @@
+Collective-reduction engine: specification and plan
+====================================================
+
+The collective-reduction engine sums the chunks of an all-reduce collective
+as they arrive on the eight 100 Gb/s rails of the NIC. Each rail has its own
+rail slice (``cre_slice``), a hardened partition placed eight times. The
+engine top (``cre_top``) holds the eight slices in one row, the segmenter
+that splits reduce buffers into chunks, the completion tracker, the APB
+register block and the pipeline stages that join them along the strip. Both
+levels are built for ASAP7 at 800 MHz with the long-life grade applied by the
+build.
+
+What you see at the ports and registers is specified in the interface
+document, *Interface of the collective-reduction engine*. This document gives
+the structure behind it, the floorplan, the clock and power plans, and the
+sizes and margins they rest on.
+
+Data flow
+---------
+
+Software posts a 128-bit reduce descriptor. The segmenter takes a tracker
+entry for it and issues chunk ``i`` of the buffer to rail ``i mod 8`` as a
+64-bit chunk descriptor, one descriptor a cycle, through a four-entry queue
+for each rail. The descriptor passes through the rail's slice, where it takes
+or joins its chunk's staging slot, and leaves the slice on the north edge to
+the rail transmitter, which sends the local contribution.
+
+The rail's receive stream brings every peer's contribution and the local one.
+The slice checks each header, binds the contribution to its chunk's slot and
+adds each beat into the slot's staging line with eight FP16 or BF16 adders.
+When the slot has all its contributions, the slice drains the 64 lines to the
+rail transmitter and reports ``done`` to the tracker. The tracker counts the
+``done`` reports of each rail for each collective and emits a 64-bit
+completion record when every rail has its share, or when the collective has
+failed.
+
+Rates and sizes
+---------------
+
+================================  ============================================
+item                              value
+================================  ============================================
+core clock                        800 MHz (1.25 ns)
+beat                              128 bits, eight 16-bit elements
+rail line rate                    100 Gb/s, or 781 M beats/s
+slice rate                        one beat a cycle, 800 M beats/s, which
+                                  leaves 2.4% over the line rate
+chunk                             1 KB, 64 beats, 64 cycles per contribution
+staging per slice                 eight slots of 1 KB in four banks of two
+                                  ``fakeregfile_128x64`` macros
+latency, beat to written sum      8 cycles (the requirement allows 10)
+collectives in flight             ``COLLECTIVES``, set from the first
+                                  synthesis within 8 to 24
+================================  ============================================
+
+Rail slice
+----------
+
+Accumulate pipeline
+~~~~~~~~~~~~~~~~~~~
+
+==========  ==================================================================
+stage       work
+==========  ==================================================================
+S0          two-entry input skid buffer; ``rx_ready`` is registered
+S1          flow context, header check, slot lookup or allocation, framing,
+            same-line hazard check
+S2          staging read issued on the bank read port
+S3          macro read; data registered after the bank select
+S4          line compare against in-flight writes, operand select, written
+            mask update
+S5, S6      eight FP16/BF16 adders, round to nearest even, two stages
+S7          write register; the macro is written at the end of S7
+==========  ==================================================================
+
+A beat taken by ``rx`` on one edge has its sum written eight edges later.
+
+The staging read address is sampled on the edge that ends S2. A write made on
+that same edge, or later, is not seen by the read, and the macro's output is
+undefined for a read and a write of one word on one edge. S4 therefore
+compares the beat's slot and line against every sum whose write lands on or
+after its read edge: the beat in S7 and the two beats written on the last two
+edges (write history W1 and W2). The newest match wins over the written mask
+and the macro data. A beat whose same-line predecessor is one or two cycles
+ahead cannot get its operand in time, so S1 holds it until the distance is
+three. Beats of one line three or more cycles apart therefore pass at full
+rate, one cycle better than the rail's spacing rule of four.
+
+A line that has not been written in the current chunk has no partial sum.
+A 64-bit written mask for each slot records the lines that hold a sum. It is
+set in S4, sampled with the read and cleared when the slot is freed. An
+unwritten line takes -0, the identity of IEEE addition under round to nearest
+even, so the first beat is stored unchanged.
+
+A slot that fails or times out is freed only once no beat of it remains in S2
+to S7 and neither write-history register holds it. Otherwise a new chunk that
+takes the slot at once could be forwarded a sum of the old one.
+
+Slots, drain and reports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``s`` lives in bank ``s[2:1]``, so the two slots of a bank share its
+read port. The drain reads the 64 lines of a complete slot in cycles in which
+no beat reads that bank, into a four-entry transmit FIFO. Four entries cover
+the two-cycle read latency at full rate. The slot chooser prefers a bank whose
+two slots are both free, which keeps a drain and the accumulation of the next
+chunk on different banks in steady traffic.
+
+Reports leave through an eight-entry queue, one a cycle. Up to four events can
+fall in one cycle (a drain, a slot free, a contribution and a descriptor). The
+sources other than the drain wait while fewer than four entries are free, and
+the drain adds at most one a cycle, so the queue never overflows.
+
+Chunk descriptors pass through a one-entry lookup register and a two-entry
+buffer to the north edge. The register lets a descriptor join a slot that an
+early peer contribution has already taken, even while all eight slots are
+taken, and holds it only when its chunk has no slot and none is free.
+
+Engine top
+----------
+
+Segmenter and strip
+~~~~~~~~~~~~~~~~~~~
+
+The segmenter checks each reduce descriptor, takes the lowest free tracker
+entry and issues its chunks in order into the rail queues. Each queue feeds
+its slice through two skid-buffer stages, and each slice's reports return
+through two register stages, because the farthest slice lies about 400 um
+from the centre of the strip. Configuration and reset reach every slice
+through the same number of stages.
+
+Tracker
+~~~~~~~
+
+Each entry holds the collective identifier and length, and for each rail the
+number of chunks still due and the number of slots and descriptors on that
+rail that still carry the identifier. Each rail's share of the table (its
+identifier copies, due counts, held counts, silence timer and counters) sits
+in the strip below its own slice. Only a due flag, a held-zero flag and the
+end pulses of each entry travel to the centre, where the entry states, the
+status bits and the completion arbiter sit.
+
+Each rail has one silence timer, restarted by any report from the rail and
+held at zero while no active entry has chunks due there. A rail that serves
+several collectives in turn is busy, not silent, and a collective that starts
+after an idle time gets the whole timeout.
+
+An entry that ends with an error keeps its identifier while any slot or
+queued descriptor still carries it. The held count of each rail rises when a
+descriptor is queued and when a contribution opens a slot, and falls when a
+queued descriptor is discarded, when a descriptor joins an open slot and when
+a slot is freed. A stalled chunk of an ended collective therefore can never
+count towards a new collective with the same identifier.
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB block holds only the APB3 protocol state in ``apb_clk``. An access
+crosses to the register bank in ``core_clk`` by a four-phase
+request/acknowledge handshake. Address, write data and direction are held in
+the APB domain while the request is high, and read data and error are held in
+the core domain while the acknowledge is high, so only the request and the
+acknowledge pass through synchronizers. The request synchronizer and its
+edge detector reset to 1, so the register bank acts only on a request that
+rises after its own reset. The acknowledge synchronizer also resets to 1, so
+after an APB reset the APB side waits for a true low acknowledge before it
+raises a new request.
+
+Resets
+~~~~~~
+
+Each reset enters a two-stage synchronizer of its domain, asserted
+asynchronously and released synchronously. The core reset then runs through
+three register stages to every core register of the top and to each slice's
+``rst_n``. Every destination sees it on the same edge, so all core ports
+enter and leave reset together. Every register outside the synchronizers has
+a synchronous reset or none, so each has a scan twin.
+
+Clocks and modes
+----------------
+
+=============  ===============  ===============  =============================
+clock          ``func``         ``shift``        domain
+=============  ===============  ===============  =============================
+``core_clk``   1.25 ns          10 ns            slices, segmenter, tracker,
+                                                 register bank
+``apb_clk``    10 ns            10 ns            APB protocol logic
+=============  ===============  ===============  =============================
+
+The two clocks are asynchronous. Uncertainty is 40 ps for setup and 8 ps for
+hold in every mode. ``shift`` holds ``scan_en`` at 1 and shifts at 100 MHz.
+Scan uses multiplexed scan flops and the kit's integrated clock gate, with its
+test enable tied to ``scan_en``.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` root is at the centre of the top's south edge. The top tree
+is a balanced binary tree along the strip that branches at two, one and one
+half slice pitches from the root, so that every slice clock pin lies the same
+wire length from the root. The top's own registers hang on the same tree,
+balanced to the slices' insertion. Inside the slice the tree starts at the
+clock pin in the middle of the south edge. Trunks run on M5 to M7 at the top
+and on M5 and M6 in the slice. Only leaf nets run below M5. Clock buffers and
+flops are LVT, because an RVT chain of this length comes close to the
+insertion limit at the slow corner with the grade.
+
+=============================  ==========  ===================================
+budget                         limit       split
+=============================  ==========  ===================================
+insertion delay                600 ps      about 300 ps at the top, 250 ps in
+                                           the slice, 50 ps margin
+skew across the hierarchy      100 ps      40 ps at the top, 40 ps in the
+                                           slice, 20 ps margin
+clock transition               60 ps       at every pin of the tree, every
+                                           corner and mode
+=============================  ==========  ===================================
+
+Long-life grade
+---------------
+
+The grade covers ten years at full duty. A build-time script reads the
+installed kit and writes the graded views that the flow and sign-off read. It
+adds a 4% late derate to every cell delay, data and clock, on top of the 5%
+on-chip variation that the constraints set, sets the maximum transition to
+100 ps on data and 60 ps on clocks, and names the clock trunk layers. It may
+only tighten a kit value, and it refuses an input that would loosen one.
+
+Timing targets
+--------------
+
+=====================================  =======================================
+target                                 value
+=====================================  =======================================
+setup                                  SS, 0.63 V, 100 C, with the derate
+hold                                   SS and FF
+uncertainty                            40 ps setup, 8 ps hold
+port budgets at the top, ``func``      ``rail*`` 500 ps, ``desc_*`` and
+                                       ``cpl_*`` 680 ps, ``apb_*`` 4.5 ns,
+                                       counted from the mean clock arrival
+port budgets, ``shift``                4.5 ns on every port
+cells                                  SLVT at most 28%, LVT unrestricted
+=====================================  =======================================
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+At about 0.13 um2 a cell, a slice of about 25,000 cells holds 3,300 um2 of
+cells. The eight macros take 8 x 8.36 um x 33.6 um = 2,250 um2. At the 53%
+utilization target this gives about 10,500 um2, or about 93 um by 112 um. The
+53% is the utilization of the final layout, so the outline is sized from the
+placed cell area with taps, hold buffers, the clock tree and repair included,
+not from the synthesis count.
+
+The four banks lie along the south edge as facing pairs. The two macros of a
+bank are mirrored so that their pin edges face a shared channel, which
+carries the bank's address and data and the hold buffers on the macros'
+inputs. The operand select and the adders sit above the banks at the centre.
+The receive logic sits below the west half of the north edge and the drain
+below its east half.
+
+==============================  ======================  ======================
+pins                            edge                    place
+==============================  ======================  ======================
+``rx_*``                        north                   west half
+``tx_*``                        north                   east half
+``cd_out_*``                    north                   middle
+``cd_in_*``, ``rpt_*``,         south                   spread along the edge
+``cfg_*``, ``scan_*``
+``core_clk``, ``rst_n``         south                   middle
+==============================  ======================  ======================
+
+Top
+~~~
+
+Eight slices with seven channels of 12 um, a 20 um south strip and a 5 um
+north strip give a top of about 832 um by 139 um, about 6:1. The slices sit in
+one row, rail 0 at the west. Each rail's ports sit on the north edge directly
+above the matching slice pins, with only a port buffer between. The
+segmenter, the central part of the tracker and the APB block sit in the south
+strip below slices 3 and 4, beside the host ports, and each rail's share of
+the tracker sits in the strip below its slice.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Power
+-----
+
+Each slice has M1 and M2 rails, M5 and M6 straps and M7 straps as its supply
+pins. The macros join the M5 straps through their M4 pins. The top's mesh on
+M8 and M9 joins each slice's M7 straps from M8.
+
+The static IR-drop limit of 2.5% of the supply is shared out as 0.75% inside
+the slice and 1.75% at the top, because the drops add. At the typical supply
+of 0.7 V that is 5.3 mV inside the slice and 12.3 mV at the top. Each staging
+macro is taken at 2 mW, 16 mW for a slice. The top is fed at stated bump
+positions, not along every strap.
+
+Scan
+----
+
+Each slice has four chains and the top eight. Top chain ``c`` (0 to 3) runs
+through chain ``c`` of slices 0 to 3, and chain ``c + 4`` through slices 4 to
+7, then through its share of the top's own flops. The APB-domain flops sit on
+their own chain segment behind a lockup latch. No chain ends on a
+synchronizer's first stage.
