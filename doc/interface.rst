@@ -155,9 +155,9 @@ kind    name      event
 ======  ========  ============================================================
 
 Kinds 6, 7 and 13 to 15 are not used. For a dropped contribution (kinds 8 to
-12) the collective and chunk fields come from the header that opened it, or
-are 0 where no header was seen (kind 9), and may be wrong when the header
-failed its check.
+12) the collective and chunk fields come from the header that opened it,
+and may be wrong when the header failed its check. A kind 9 report carries 0
+in both fields.
 
 Completion record
 ~~~~~~~~~~~~~~~~~
@@ -244,7 +244,8 @@ flow was open, the contribution that it held has broken its framing (see
 below). If it was discarding, the dropped contribution simply ends there. The
 new header is checked and its key is looked up among the eight slots:
 
-1. A header that fails its check drops the contribution (kind 8).
+1. A header that fails its check drops the contribution (kind 8). The
+   checks and lookups below are made in this order.
 2. A slot with the key that is collecting, agrees with the header's format
    and contributions, and has fewer contributions started than the header's
    count, takes the contribution, and the flow is open.
@@ -282,9 +283,12 @@ A beat with both ``rx_sop`` and ``rx_eop`` is a contribution of one beat: it
 breaks framing on its first beat, nothing is summed, and it is dropped as
 kind 9 without harm to any slot.
 
-Freeing a slot for kind 1 or 2 closes every other flow that is open on it.
-The next beat of such a flow is dropped and reported once (kind 12), and the
-flow discards up to its ``rx_eop``.
+When a slot stops collecting for kind 1 or 2, every other flow that is open
+on it is closed. A beat of such a flow that arrives before the slot is freed
+waits at classification until it is, so ``rx_ready`` can fall for a few
+cycles. The next beat of a closed flow is reported once (kind 12). If that
+beat has ``rx_sop``, the new contribution then starts as usual; otherwise the
+beat is dropped and the flow discards up to its ``rx_eop``.
 
 Slots
 ~~~~~
@@ -305,11 +309,15 @@ as 64 beats, line ``k`` on beat ``k``, with ``tx_sop`` on beat 0,
 contributions and format, reserved bits 0 and a fresh CRC. When beat 63 is
 taken, the slot is free and sends ``done`` (kind 0).
 
-A collecting slot times out when no beat of it has been accepted for
-``cfg_slot_timeout`` cycles, counted from its last beat or from the cycle in
-which it was taken. It is then freed once its writes in flight have landed,
-with one ``timeout`` report (kind 1), at most 16 cycles after the timeout
-count is reached. A complete or draining slot has no timer.
+A collecting slot times out when no beat has been summed into it for
+``cfg_slot_timeout`` cycles, counted from the classification of its last
+summed beat or from the cycle in which it was taken. Classification comes
+one cycle after ``rx`` takes a beat that does not stall, so the timeout falls
+between ``cfg_slot_timeout`` and ``cfg_slot_timeout + 4`` cycles after the
+last summed beat was taken. The slot is then freed once its writes in flight
+have landed, with one ``timeout`` report (kind 1), within 16 cycles unless the
+report queue is full. A complete or draining slot has no timer. A descriptor
+that joins the slot does not restart the timer.
 
 A drain that holds ``tx_valid`` high with ``tx_ready`` low for
 ``cfg_slot_timeout`` consecutive cycles sends one ``stall`` report (kind 3)
@@ -351,14 +359,15 @@ not change any sum.
 case                                      rate        longest latency
 ========================================  ==========  ========================
 beats of one line 3 or more cycles apart  1 a cycle   8 cycles
-two flows in lockstep (distance 1)        1 in 2      at most 10 cycles
+two flows in lockstep (distance 1)        1 in 2      at most 12 cycles
 three flows in lockstep                   3 in 7      at most 12 cycles
 four flows in lockstep                    2 in 5      at most 14 cycles
 ========================================  ==========  ========================
 
 Latency is counted from the edge on which ``rx`` takes a beat to the edge on
 which its sum is written into staging. The lockstep rows are the worst cases
-of closer traffic. ``rx_ready`` is also low while fewer than four entries of
+of closer traffic. Their latency includes the time that a beat spends in the
+two-entry input buffer while an earlier beat stalls. ``rx_ready`` is also low while fewer than four entries of
 the report queue are free, while ``cfg_enable`` is 0 and in reset.
 
 Reports
