@@ -545,7 +545,7 @@ slices as ``cfg_slot_timeout``.
 Each access crosses to the register bank in ``core_clk`` by a
 request/acknowledge handshake with held address and data. The APB side raises
 a request in the access phase and returns ``apb_pready`` once the
-acknowledge comes back, about four ``apb_clk`` cycles later. An access that
+acknowledge comes back, five or six ``apb_clk`` cycles later. An access that
 gets no acknowledge within 16 ``apb_clk`` cycles of its access phase ends with
 ``apb_pslverr``. That happens only while ``core_clk`` is stopped, and a write
 that ended so may still take effect once when the clock returns. A

@@ -1,0 +1,28 @@
+// Valid and data register stage
+
+module cre_pipe_stage #(
+  parameter int WIDTH = 8
+) (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (in_valid) begin
+      out_data <= in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+// Completion tracker centre
+
+module cre_tracker #(
+  parameter int COLLECTIVES = 16,
+  localparam int ENTRY_BITS = $clog2(COLLECTIVES)
+) (
+  input  logic                              core_clk,
+  input  logic                              rst_n,
+
+  // Entry take
+  input  logic                              take_valid,
+  input  logic [ENTRY_BITS-1:0]             take_entry,
+  input  logic [15:0]                       take_collective,
+  input  logic [15:0]                       take_length,
+
+  // Rail shares
+  input  logic [7:0][COLLECTIVES-1:0]       rail_due,
+  input  logic [7:0][COLLECTIVES-1:0]       rail_held_zero,
+  input  logic [7:0][COLLECTIVES-1:0]       rail_end_failed,
+  input  logic [7:0][COLLECTIVES-1:0]       rail_end_silent,
+
+  // Immediate record of the segmenter
+  input  logic                              record_valid,
+  input  logic [63:0]                       record_data,
+  output logic                              record_taken,
+
+  // Completion records
+  output logic                              cpl_valid,
+  input  logic                              cpl_ready,
+  output logic [63:0]                       cpl_data,
+
+  // Entry states
+  output logic [COLLECTIVES-1:0]            entry_taken,
+  output logic [COLLECTIVES-1:0]            entry_active,
+  output logic [COLLECTIVES-1:0][15:0]      entry_collective,
+  output logic [7:0]                        entries_taken
+);
+
+  // Entry states
+  logic [COLLECTIVES-1:0] taken;
+  logic [COLLECTIVES-1:0] active;
+  logic [COLLECTIVES-1:0] pending;
+  logic [COLLECTIVES-1:0] sent;
+  logic [COLLECTIVES-1:0] retiring;
+
+  // Entry records
+  logic [COLLECTIVES-1:0][15:0] collective;
+  logic [COLLECTIVES-1:0][15:0] length;
+  logic [COLLECTIVES-1:0][7:0]  silent_rails;
+  logic [COLLECTIVES-1:0][7:0]  failed_rails;
+
+  assign entry_taken = taken;
+  assign entry_active = active;
+  assign entry_collective = collective;
+
+  // Gather the rail flags of each entry
+  logic [COLLECTIVES-1:0][7:0] due_now;
+  logic [COLLECTIVES-1:0][7:0] held_zero_now;
+  logic [COLLECTIVES-1:0][7:0] silent_now;
+  logic [COLLECTIVES-1:0][7:0] failed_now;
+
+  for (genvar e = 0; e < COLLECTIVES; e++) begin : g_entry
+    for (genvar r = 0; r < 8; r++) begin : g_rail
+      assign due_now[e][r] = rail_due[r][e];
+      assign held_zero_now[e][r] = rail_held_zero[r][e];
+      assign silent_now[e][r] = rail_end_silent[r][e];
+      assign failed_now[e][r] = rail_end_failed[r][e];
+    end
+  end
+
+  // End an active entry when nothing is due or a rail reports trouble
+  logic [COLLECTIVES-1:0] take_select;
+  logic [COLLECTIVES-1:0] held_clear;
+  logic [COLLECTIVES-1:0] end_now;
+
+  always_comb begin
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      take_select[e] = take_valid && take_entry == ENTRY_BITS'(e);
+      held_clear[e] = held_zero_now[e] == 8'hFF;
+      end_now[e] = active[e] && (due_now[e] == 8'd0 || silent_now[e] != 8'd0 || failed_now[e] != 8'd0);
+    end
+  end
+
+  // Choose the next record, the segmenter's first
+  logic                   output_full;
+  logic                   output_load;
+  logic                   output_taken;
+  logic [COLLECTIVES-1:0] lowest_pending;
+  logic [COLLECTIVES-1:0] pick;
+  logic [COLLECTIVES-1:0] release_entry;
+  logic [63:0]            entry_record;
+
+  assign output_load = !output_full || cpl_ready;
+  assign output_taken = cpl_valid && cpl_ready;
+  assign record_taken = output_load && record_valid;
+
+  always_comb begin
+    lowest_pending = '0;
+    for (int e = COLLECTIVES - 1; e >= 0; e--) begin
+      if (pending[e]) begin
+        lowest_pending = '0;
+        lowest_pending[e] = 1'b1;
+      end
+    end
+  end
+
+  assign pick = lowest_pending & {COLLECTIVES{output_load && !record_valid}};
+
+  always_comb begin
+    entry_record = 64'd0;
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      if (lowest_pending[e]) begin
+        entry_record = entry_record | {8'd0, length[e], failed_rails[e], silent_rails[e], 6'd0, failed_rails[e] != 8'd0, silent_rails[e] != 8'd0, collective[e]};
+      end
+    end
+  end
+
+  assign release_entry = sent & {COLLECTIVES{output_taken}};
+
+  // Hold one record at the output
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      output_full <= 1'b0;
+    end else if (output_load) begin
+      output_full <= record_valid || pending != '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (record_taken) begin
+      cpl_data <= record_data;
+    end else if (pick != '0) begin
+      cpl_data <= entry_record;
+    end
+  end
+
+  assign cpl_valid = output_full && rst_n;
+
+  // Step the entry states
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+      active <= '0;
+      pending <= '0;
+      sent <= '0;
+      retiring <= '0;
+    end else begin
+      for (int e = 0; e < COLLECTIVES; e++) begin
+        if (take_select[e]) begin
+          taken[e] <= 1'b1;
+          active[e] <= 1'b1;
+        end
+
+        // End the entry and queue its record
+        if (end_now[e]) begin
+          active[e] <= 1'b0;
+          pending[e] <= 1'b1;
+        end
+
+        // Move the record to the output
+        if (pick[e]) begin
+          pending[e] <= 1'b0;
+          sent[e] <= 1'b1;
+        end
+
+        // Free the entry once nothing on any rail carries its identifier. A record is taken
+        // two edges after its entry ends at the earliest, when the rail counts include the last push.
+        if (release_entry[e]) begin
+          sent[e] <= 1'b0;
+          if (held_clear[e]) begin
+            taken[e] <= 1'b0;
+          end else begin
+            retiring[e] <= 1'b1;
+          end
+        end
+        if (retiring[e] && held_clear[e]) begin
+          taken[e] <= 1'b0;
+          retiring[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Load the entry on take and its status on end
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      if (take_select[e]) begin
+        collective[e] <= take_collective;
+        length[e] <= take_length;
+      end
+      if (end_now[e]) begin
+        silent_rails[e] <= silent_now[e];
+        failed_rails[e] <= failed_now[e];
+      end
+    end
+  end
+
+  // Count taken entries
+  logic [7:0] taken_count;
+
+  always_comb begin
+    taken_count = 8'd0;
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      taken_count = taken_count + 8'(taken[e]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entries_taken <= 8'd0;
+    end else begin
+      entries_taken <= taken_count;
+    end
+  end
+
+endmodule
