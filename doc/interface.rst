@@ -127,7 +127,9 @@ bits       field           meaning
 =========  ==============  ===================================================
 [15:0]     collective      collective identifier of the chunk or contribution
 [19:16]    kind            see the next table
-[31:20]    chunk           bits [11:0] of the chunk index
+[30:20]    chunk           bits [10:0] of the chunk index
+[31]       owned           kinds 0 to 2: the chunk's descriptor had passed
+                           through the slot; 0 for every other kind
 =========  ==============  ===================================================
 
 ======  ========  ============================================================
@@ -299,8 +301,12 @@ of each line in macro ``u_lo`` and the high half in ``u_hi``.
 
 A slot is free, collecting, failing, complete or draining. A collecting slot
 counts its contributions when their 64th beat has been written. When the
-count reaches the slot's contributions, the slot is complete and waits to
-drain. Complete slots drain one at a time, in the order in which they became
+count reaches the slot's contributions and the chunk's descriptor has passed
+through the slot, the slot is complete and waits to drain. A slot that
+contributions opened cannot complete before its descriptor joins it, so a
+peer's header alone never decides when a chunk is whole. If its count is
+reached first, it stays collecting, with its timer running, until the
+descriptor joins it or it times out. Complete slots drain one at a time, in the order in which they became
 complete. The drain reads the 64 lines through the bank's read port in cycles
 in which no beat reads that bank, so a drain can wait while its neighbour
 slot in the same bank takes every read. The drained chunk leaves on ``tx``
@@ -329,7 +335,8 @@ Chunk descriptors
 
 A chunk descriptor on ``cd_in`` is registered and its key looked up. If a slot
 holds its key (in any state but free), the descriptor joins it (kind 5) and
-passes on. If not, it takes a free slot, chosen as for a contribution, with
+passes on. If that slot is collecting and its format or contributions differ
+from the descriptor's, the slot fails as for a broken frame (kind 2). If not, it takes a free slot, chosen as for a contribution, with
 the descriptor's format and contributions, and passes on without a report. If
 no slot is free, it waits in the register, and ``cd_in_ready`` stays low until
 a slot is free or until a contribution takes a slot for its key. So the local
@@ -343,8 +350,11 @@ takes at most one descriptor every two cycles.
 The rail side must keep a rail's peers within the same window of eight open
 chunks as the local node: a peer may send a contribution for a chunk only
 when that chunk and the seven chunks before it on the rail are the only
-chunks of the rail whose drain it has not yet seen. A contribution outside
-the window can find no slot and is dropped (kind 10).
+chunks of the rail whose drain it has not yet seen. A chunk whose slot timed
+out or failed never drains. It leaves the window when its collective's
+completion record has been emitted, and the rest of that collective may then
+be lost. A contribution outside the window can find no slot and is dropped
+(kind 10).
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +471,10 @@ Tracker
 The tracker has ``COLLECTIVES`` entries. An entry is free, active, ended or
 retiring. It is taken by a reduce descriptor and then holds the identifier,
 the length, and for each rail the number of chunks still due and the number
-of slots and descriptors that still carry the identifier on that rail.
+of its descriptors on that rail that are queued or have reached a slot that
+is still taken (its held count). The held count rises when the segmenter
+queues a descriptor and falls when the queue discards one or when a report
+of kind 0, 1 or 2 with the owned bit comes back.
 
 Reports are matched to a taken entry by collective identifier, one report
 from every rail in every cycle.
@@ -469,13 +482,11 @@ from every rail in every cycle.
 ==========  ==================================================================
 kind        effect on the matching entry
 ==========  ==================================================================
-done        one chunk fewer due on the rail; one slot fewer
-timeout,    one slot fewer; an active entry ends with ``failed``
-failed
+done        one chunk fewer due on the rail; held count one fewer if owned
+timeout,    held count one fewer if owned; an active entry ends with
+failed      ``failed``
 stall       an active entry ends with ``failed``
-open        one slot more
-join        one slot fewer, since the descriptor already counted when it
-            was queued
+open, join  none
 drops       none; they are counted for the rail only
 ==========  ==================================================================
 
@@ -492,12 +503,14 @@ that rail ends with ``silent`` and the rail's bit in the silent mask, and the
 timer starts again at 0.
 
 An ended entry emits its completion record. Once the record has been taken,
-the entry is free if no slot or descriptor on any rail still carries its
-identifier, and retiring otherwise. A retiring entry keeps its identifier, so
-a descriptor that reuses it gets a ``busy`` record, and becomes free when the
-last such slot or descriptor is gone. So a stalled chunk of an ended
-collective can never count towards a new collective with the same
-identifier.
+an entry that ended clean is free, and one that ended with ``silent`` or
+``failed`` is retiring. A retiring entry keeps its identifier, so a
+descriptor that reuses it gets a ``busy`` record. It becomes free when its
+held count is 0 on every rail and at least ``SLOT_TIMEOUT`` cycles have
+passed since its record was taken. So a stalled chunk of an ended collective
+can never count towards a new collective with the same identifier, and a
+slot that peers opened without its descriptor has timed out by then unless
+peers still send to it.
 
 Software must not reuse an identifier while peers can still send
 contributions for it. A contribution that arrives after its collective is
