@@ -25,30 +25,73 @@
     "rtl/cre_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-             {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cre_top_tb",
     "files": [
       "tb/cre_tb_pkg.sv",
+      "tb/cre_stage_probe_pkg.sv",
       "tb/top/cre_top_bench_pkg.sv",
       "tb/cre_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=collectives", "+test=identifier", "+test=dead_rail",
-                 "+test=registers", "+test=apb_reset", "+test=resets", "+test=random +seed=1",
-                 "+test=random +seed=2"],
+    "plusargs": [
+      "+test=workload",
+      "+test=collectives",
+      "+test=identifier",
+      "+test=dead_rail",
+      "+test=registers",
+      "+test=apb_reset",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/cre_model.py",
-  "macros": ["fakeregfile_128x64", "cre_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "cre_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cre_top/config.mk", "sdc": ["constraints/cre_top/func.sdc"]},
-  "goal": {"figure": "bench_rx_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cre_top/config.mk",
+    "sdc": [
+      "constraints/cre_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

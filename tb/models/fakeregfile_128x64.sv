@@ -35,4 +35,9 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Record each line write for the bench's latency probe
+  always @(posedge wclk)
+    if (wen_in)
+      cre_stage_probe_pkg::record_write();
+
 endmodule
