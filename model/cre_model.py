@@ -15,6 +15,8 @@ SLOTS = 8
 FLOWS = 4
 RAILS = 8
 RAIL_QUEUE_DEPTH = 4
+RELEASE_CYCLES = 8
+AGE_PULSES = 33
 NEGATIVE_ZERO = 0x8000
 
 HEADER_BODY_MASK = (1 << 56) - 1
@@ -37,6 +39,7 @@ class Kind(IntEnum):
 
 DROP_KINDS = frozenset({Kind.BADHDR, Kind.FRAMING, Kind.NOSLOT, Kind.EXCESS, Kind.CLOSED})
 FAIL_KINDS = frozenset({Kind.TIMEOUT, Kind.FAILED, Kind.STALL})
+OWNED_KINDS = frozenset({Kind.DONE, Kind.TIMEOUT, Kind.FAILED})
 
 
 # Field maps
@@ -132,12 +135,16 @@ class ReduceDescriptor(NamedTuple):
         return ChunkDescriptor(self.collective, index, self.contributions, self.bf16, address)
 
 
-def report_word(kind: int, collective: int, chunk: int) -> int:
-    return (collective & 0xFFFF) | (int(kind) & 0xF) << 16 | (chunk & 0xFFF) << 20
+def report_word(kind: int, collective: int, chunk: int, owned: bool = False) -> int:
+    return (collective & 0xFFFF) | (int(kind) & 0xF) << 16 | (chunk & 0x7FF) << 20 | int(owned) << 31
 
 
 def report_fields(word: int) -> tuple[int, int, int]:
-    return (word >> 16) & 0xF, word & 0xFFFF, (word >> 20) & 0xFFF
+    return (word >> 16) & 0xF, word & 0xFFFF, (word >> 20) & 0x7FF
+
+
+def report_owned(word: int) -> bool:
+    return bool((word >> 31) & 1)
 
 
 class CompletionRecord(NamedTuple):
@@ -196,7 +203,8 @@ EMPTY_LINE = join_beat([NEGATIVE_ZERO] * ELEMENTS)
 class SlotState(Enum):
     FREE = 0
     COLLECTING = 1
-    COMPLETE = 2
+    FAILING = 2
+    COMPLETE = 3
 
 
 class FlowState(Enum):
@@ -212,11 +220,14 @@ class Slot:
     key: int = 0
     contributions: int = 0
     bf16: bool = False
+    owned: bool = False
     started: int = 0
     counted: int = 0
     last_beat: int = 0
     completed_at: int = 0
     stalled: bool = False
+    failure: Kind = Kind.FAILED
+    release_at: int = 0
     lines: list[int] = field(default_factory=lambda: [EMPTY_LINE] * LINES)
 
     @property
@@ -245,10 +256,14 @@ class Frame(NamedTuple):
 class SliceModel:
     """One rail slice at transaction level.
 
-    Calls act at the current cycle, and advance() moves time on. The model
-    frees failing slots at once and drains a complete slot at once while
-    tx_ready is 1, so a stimulus must leave the hardware's few cycles of
-    write and drain latency before it depends on the freed slot.
+    Calls act at the current cycle, and advance() moves time on. A waiting
+    descriptor is placed at the end of a cycle, after that cycle's beats, so
+    a contribution wins a free slot over it. A slot that stops collecting is
+    released RELEASE_CYCLES later, or at once when a beat of a flow still open
+    on it arrives, since the slice holds such a beat until the release. A
+    complete slot drains at once while tx_ready is 1. A stimulus must leave
+    the hardware's few cycles of write, release and drain latency before it
+    depends on a freed slot.
     """
 
     def __init__(self, slot_timeout: int = 0x1000) -> None:
@@ -279,12 +294,17 @@ class SliceModel:
             return False
         context = self.flows[flow]
 
+        # Hold a beat of a flow on a failing slot until the slot is released
+        if context.state is FlowState.OPEN and self.slots[context.slot].state is SlotState.FAILING:
+            self._release(context.slot)
+
         if sop:
             if context.state is FlowState.OPEN:
                 self._fail(context.slot)
+            elif context.state is FlowState.CLOSED:
+                self._report(Kind.CLOSED, context.collective, context.chunk)
             if eop:
-                fields = Header.unpack(header)
-                self._report(Kind.FRAMING, fields.collective, fields.chunk)
+                self._report(Kind.FRAMING, 0, 0)
                 context.state = FlowState.IDLE
             else:
                 self._start(context, header, data)
@@ -348,7 +368,6 @@ class SliceModel:
         context.slot = index
         context.beats = 0
         self._sum(context, data)
-        self._place_descriptor()
 
     def _sum(self, context: Flow, data: int) -> None:
         slot = self.slots[context.slot]
@@ -360,8 +379,11 @@ class SliceModel:
     def _count(self, index: int) -> None:
         slot = self.slots[index]
         slot.counted += 1
-        if slot.counted < slot.contributions:
-            return
+        if slot.counted >= slot.contributions and slot.owned:
+            self._complete(index)
+
+    def _complete(self, index: int) -> None:
+        slot = self.slots[index]
         slot.state = SlotState.COMPLETE
         slot.completed_at = self.time
         self.drain_queue.append(index)
@@ -385,20 +407,28 @@ class SliceModel:
                 return index
         return None
 
-    def _take(self, index: int, key: int, contributions: int, bf16: bool) -> None:
-        self.slots[index] = Slot(state=SlotState.COLLECTING, key=key,
-                                 contributions=contributions, bf16=bf16, last_beat=self.time)
+    def _take(self, index: int, key: int, contributions: int, bf16: bool,
+              owned: bool = False) -> None:
+        self.slots[index] = Slot(state=SlotState.COLLECTING, key=key, contributions=contributions,
+                                 bf16=bf16, owned=owned, last_beat=self.time)
 
     def _free(self, index: int) -> None:
         for context in self.flows:
             if context.state is FlowState.OPEN and context.slot == index:
                 context.state = FlowState.CLOSED
         self.slots[index] = Slot()
-        self._place_descriptor()
 
-    def _fail(self, index: int) -> None:
+    def _fail(self, index: int, failure: Kind = Kind.FAILED) -> None:
         slot = self.slots[index]
-        self._report(Kind.FAILED, slot.collective, slot.chunk)
+        if slot.state is not SlotState.COLLECTING:
+            return
+        slot.state = SlotState.FAILING
+        slot.failure = failure
+        slot.release_at = self.time + RELEASE_CYCLES
+
+    def _release(self, index: int) -> None:
+        slot = self.slots[index]
+        self._report(slot.failure, slot.collective, slot.chunk, slot.owned)
         self._free(index)
 
     def _note_quiet(self, slot: Slot) -> None:
@@ -421,17 +451,17 @@ class SliceModel:
             header = Header(slot.collective, slot.chunk, slot.contributions, slot.bf16).pack()
             self.frames.append(Frame(header, list(slot.lines)))
             self.done_times.append((self.time, slot.key))
-            self._report(Kind.DONE, slot.collective, slot.chunk)
+            self._report(Kind.DONE, slot.collective, slot.chunk, slot.owned)
             self._free(index)
 
     # Chunk descriptors
 
     def descriptor(self, word: int) -> bool:
+        """Take a descriptor into the input register; it is placed at the end of the cycle."""
         self._run_until(self.time)
         if not self.enable or self.pending_descriptor is not None:
             return False
         self.pending_descriptor = word
-        self._place_descriptor()
         return True
 
     @property
@@ -445,51 +475,77 @@ class SliceModel:
         index = self._find(descriptor.key)
         if index is not None:
             self._report(Kind.JOIN, descriptor.collective, descriptor.chunk)
+            self._join(index, descriptor)
         else:
             index = self._allocate()
             if index is None:
                 return
-            self._take(index, descriptor.key, descriptor.contributions, descriptor.bf16)
+            self._take(index, descriptor.key, descriptor.contributions, descriptor.bf16, owned=True)
         self.descriptors_out.append(self.pending_descriptor)
         self.pending_descriptor = None
+
+    def _join(self, index: int, descriptor: ChunkDescriptor) -> None:
+        # A collecting slot that disagrees fails, and one whose count is reached completes
+        slot = self.slots[index]
+        slot.owned = True
+        if slot.state is not SlotState.COLLECTING:
+            return
+        if slot.bf16 != descriptor.bf16 or slot.contributions != descriptor.contributions:
+            self._fail(index)
+        elif slot.counted >= slot.contributions:
+            self._complete(index)
 
     # Time
 
     def advance(self, cycles: int) -> None:
+        """End the current cycle and move on by the given number of cycles."""
+        self._run_until(self.time)
+        self._place_descriptor()
         target = self.time + cycles
         self._run_until(target)
         self.time = target
 
+    def _events(self) -> list[tuple[int, int, str]]:
+        events = []
+        for index, slot in enumerate(self.slots):
+            if slot.state is SlotState.COLLECTING:
+                events.append((slot.last_beat + self.slot_timeout, index, "timeout"))
+            if slot.state is SlotState.FAILING:
+                events.append((slot.release_at, index, "release"))
+        if not self.tx_ready and self.drain_queue:
+            head = self.drain_queue[0]
+            if not self.slots[head].stalled:
+                start = max(self.tx_low_since, self.slots[head].completed_at)
+                events.append((start + self.slot_timeout, head, "stall"))
+        return events
+
     def _run_until(self, time: int) -> None:
         while True:
-            events = []
-            for index, slot in enumerate(self.slots):
-                if slot.state is SlotState.COLLECTING:
-                    events.append((slot.last_beat + self.slot_timeout, index, Kind.TIMEOUT))
-            if not self.tx_ready and self.drain_queue:
-                head = self.drain_queue[0]
-                if not self.slots[head].stalled:
-                    start = max(self.tx_low_since, self.slots[head].completed_at)
-                    events.append((start + self.slot_timeout, head, Kind.STALL))
-            due = [event for event in events if event[0] <= time]
+            due = [event for event in self._events() if event[0] <= time]
             if not due:
                 return
 
             # Fire the earliest event at its own cycle
-            moment, index, kind = min(due)
+            moment, index, action = min(due)
             saved, self.time = self.time, moment
-            slot = self.slots[index]
-            self._report(kind, slot.collective, slot.chunk)
-            if kind is Kind.TIMEOUT:
-                self._free(index)
+            if action == "timeout":
+                self._fail(index, Kind.TIMEOUT)
+            elif action == "release":
+                self._release(index)
             else:
+                slot = self.slots[index]
+                self._report(Kind.STALL, slot.collective, slot.chunk)
                 slot.stalled = True
+
+            # Place a waiting descriptor at the end of a cycle already past
+            if moment < time and all(event[0] > moment for event in self._events()):
+                self._place_descriptor()
             self.time = saved
 
     # Reports
 
-    def _report(self, kind: Kind, collective: int, chunk: int) -> None:
-        self.reports.append((self.time, report_word(kind, collective, chunk)))
+    def _report(self, kind: Kind, collective: int, chunk: int, owned: bool = False) -> None:
+        self.reports.append((self.time, report_word(kind, collective, chunk, owned)))
 
     def report_words(self) -> list[int]:
         return [word for _, word in self.reports]
@@ -516,6 +572,12 @@ class Entry:
     held: list[int] = field(default_factory=lambda: [0] * RAILS)
     silent_rails: int = 0
     failed_rails: int = 0
+    sent: bool = False
+    age_left: int = 0
+
+    @property
+    def clean(self) -> bool:
+        return self.silent_rails == 0 and self.failed_rails == 0
 
     def record(self) -> CompletionRecord:
         return CompletionRecord(self.collective, self.length,
@@ -543,7 +605,12 @@ class TopModel:
     """Segmenter, tracker and register bank of the engine top.
 
     step() is one core_clk cycle with at most one report from each rail.
-    Completion records are taken at once while cpl_ready is 1.
+    One record waits at the output, and it is taken in the cycle in which it
+    is loaded while cpl_ready is 1. The segmenter takes no descriptor while
+    its immediate record waits to be loaded. A retiring entry is aged like
+    the tracker's: a shared step pulses every SLOT_TIMEOUT[15:5] + 1 cycles
+    from reset, and the entry is free once AGE_PULSES pulses have passed
+    since its record was taken and nothing is held.
     """
 
     def __init__(self, collectives: int = 16) -> None:
@@ -564,6 +631,8 @@ class TopModel:
         self.silence = [0] * RAILS
         self.issue: Issue | None = None
         self.immediate: deque[CompletionRecord] = deque()
+        self.output: tuple[CompletionRecord, int | None] | None = None
+        self.age_step = 0
         self.cpl_ready = True
         self.records: list[CompletionRecord] = []
 
@@ -572,7 +641,7 @@ class TopModel:
     @property
     def desc_ready(self) -> bool:
         free = any(entry.state is EntryState.FREE for entry in self.entries)
-        return self.enable and self.issue is None and free
+        return self.enable and self.issue is None and not self.immediate and free
 
     def post(self, word: int) -> bool:
         if not self.desc_ready:
@@ -617,7 +686,8 @@ class TopModel:
         for rail, queue in enumerate(self.queues):
             while queue and self.entries[queue[0][0]].state is not EntryState.ACTIVE:
                 entry = self.entries[queue[0][0]]
-                entry.held[rail] = max(0, entry.held[rail] - 1)
+                entry.held[rail] -= 1
+                assert entry.held[rail] >= 0, "held count below zero"
                 queue.popleft()
 
     def peek_chunk(self, rail: int) -> int | None:
@@ -664,10 +734,9 @@ class TopModel:
             entry = self.entries[index]
             if kind == Kind.DONE:
                 entry.due[rail] = max(0, entry.due[rail] - 1)
-            if kind in (Kind.DONE, Kind.TIMEOUT, Kind.FAILED, Kind.JOIN):
-                entry.held[rail] = max(0, entry.held[rail] - 1)
-            if kind == Kind.OPEN:
-                entry.held[rail] += 1
+            if kind in OWNED_KINDS and report_owned(word):
+                entry.held[rail] -= 1
+                assert entry.held[rail] >= 0, "held count below zero"
             if kind in FAIL_KINDS and entry.state is EntryState.ACTIVE:
                 end(index, failed=1 << rail)
 
@@ -696,26 +765,42 @@ class TopModel:
                 entry.failed_rails |= failed
                 entry.state = EntryState.ENDED
 
-        # Retire entries whose last slot or descriptor is gone
+        # Free aged retiring entries with nothing held, then age the others
         self._discard_ended()
+        pulse = self.age_step >= self.slot_timeout >> 5
+        self.age_step = 0 if pulse else self.age_step + 1
         for entry in self.entries:
-            if entry.state is EntryState.RETIRING and not any(entry.held):
+            if entry.state is not EntryState.RETIRING:
+                continue
+            if entry.age_left == 0 and not any(entry.held):
                 entry.state = EntryState.FREE
+            elif pulse and entry.age_left > 0:
+                entry.age_left -= 1
 
         self._issue_one()
-        if self.cpl_ready:
-            self._send_record()
+        self._send_record()
         self.time += 1
 
     def _send_record(self) -> None:
-        if self.immediate:
-            self.records.append(self.immediate.popleft())
+        # Load the output, the segmenter's record first, then the lowest ended entry
+        if self.output is None:
+            if self.immediate:
+                self.output = (self.immediate.popleft(), None)
+            for index, entry in enumerate(self.entries):
+                if self.output is None and entry.state is EntryState.ENDED and not entry.sent:
+                    entry.sent = True
+                    self.output = (entry.record(), index)
+        if self.output is None or not self.cpl_ready:
             return
-        for entry in self.entries:
-            if entry.state is EntryState.ENDED:
-                self.records.append(entry.record())
-                entry.state = EntryState.RETIRING if any(entry.held) else EntryState.FREE
-                return
+
+        # Free a clean entry once its record is taken, and retire any other
+        record, index = self.output
+        self.records.append(record)
+        self.output = None
+        if index is not None:
+            entry = self.entries[index]
+            entry.state = EntryState.FREE if entry.clean else EntryState.RETIRING
+            entry.age_left = AGE_PULSES
 
     def idle(self, cycles: int) -> None:
         for _ in range(cycles):

@@ -224,8 +224,9 @@ class Case:
     def descriptor(self, descriptor):
         self.wait_at_least(DESCRIPTOR_GAP)
         self._emit(control(DESCRIPTOR, DESCRIPTOR_GAP), descriptor.pack())
-        assert self.slice.descriptor(descriptor.pack()), "descriptor would wait for a slot"
+        assert self.slice.descriptor(descriptor.pack()), "descriptor register still full"
         self.slice.advance(1 + DESCRIPTOR_GAP)
+        assert self.slice.pending_descriptor is None, "descriptor would wait for a slot"
         self._check()
 
     def tx_ready(self, level, gap=0):
@@ -280,7 +281,7 @@ class Case:
             if kind == Kind.NOSLOT:
                 assert not recent, "a no-slot drop close to a drain"
             if kind == Kind.OPEN:
-                assert all(key & 0xFFF_FFFF != (chunk << 16 | collective) for key in recent)
+                assert all(key & 0x7FF_FFFF != (chunk << 16 | collective) for key in recent)
             if kind == Kind.FAILED:
                 self.wait_at_least(FAIL_GAP)
 
@@ -324,10 +325,14 @@ def normal_chunks(case, rng):
     case.send(parts)
 
     case.comment("FP16, four and three contributions")
+    case.descriptor(ChunkDescriptor(0x0C03, 11, 4, False, 0x300B))
     header = Header(0x0C03, 11, 4).pack()
     case.send([Part.whole(3 - flow, header, lines) for flow, lines in enumerate(chunk_lines(rng, False, 4))])
     header = Header(0x0C03, 19, 3).pack()
-    case.send([Part.whole(flow, header, lines) for flow, lines in enumerate(chunk_lines(rng, False, 3))])
+    parts = [Part.whole(flow, header, lines) for flow, lines in enumerate(chunk_lines(rng, False, 3))]
+    case.send(parts, stop=30)
+    case.descriptor(ChunkDescriptor(0x0C03, 19, 3, False, 0x3013))
+    case.send(parts)
     case.settle()
 
 
@@ -378,6 +383,7 @@ def framing_failures(case, rng):
     case.send([other])
 
     case.comment("the same chunk again from its peers")
+    case.descriptor(ChunkDescriptor(0x1007, 3, 2, False, 0x7003))
     lines = chunk_lines(rng, False, 2)
     case.send([Part.whole(0, header, lines[0]), Part.whole(1, header, lines[1])])
 
@@ -391,6 +397,7 @@ def framing_failures(case, rng):
     case.send([other])
 
     case.comment("new rx_sop before the 64th beat")
+    case.descriptor(ChunkDescriptor(0x1007, 27, 1, False, 0x701B))
     lines = chunk_lines(rng, False, 1)[0]
     case.send([Part(0, Header(0x1007, 19, 1).pack(), [(lines[beat], beat == 0, False) for beat in range(30)])])
     case.send([Part.whole(0, Header(0x1007, 27, 1).pack(), chunk_lines(rng, False, 1)[0])])
@@ -410,6 +417,7 @@ def excess(case, rng):
     case.send(parts[:1], stop=1)
     case.send(parts[1:], stop=1)
     case.send(parts + [Part.whole(2, header, lines[2])])
+    case.settle()
 
     case.comment("a contribution for a complete chunk whose drain is held")
     case.tx_ready(False)
@@ -463,7 +471,41 @@ def timeouts(case, rng):
     case.settle()
 
 
-SECTIONS = [normal_chunks, bad_headers, framing_drops, framing_failures, excess, no_free_slot, timeouts]
+def ownership(case, rng):
+    case.comment("peers reach the count first, and the chunk drains once its descriptor joins")
+    header = Header(0x140B, 3, 2).pack()
+    lines = chunk_lines(rng, False, 3)
+    case.send([Part.whole(0, header, lines[0]), Part.whole(1, header, lines[1])])
+    case.send([Part.whole(2, header, lines[2])])
+    case.wait(FAIL_GAP)
+    key = Header(0x140B, 3, 2).key
+    assert any(slot.key == key and slot.state is model.SlotState.COLLECTING for slot in case.slice.slots)
+    case.descriptor(ChunkDescriptor(0x140B, 3, 2, False, 0xB003))
+    case.settle()
+
+    case.comment("a descriptor that disagrees with the peers' count fails the slot and closes its flows")
+    header = Header(0x140B, 11, 3).pack()
+    lines = chunk_lines(rng, False, 2)
+    parts = [Part.whole(0, header, lines[0]), Part.whole(1, header, lines[1])]
+    case.send(parts, stop=20)
+    case.descriptor(ChunkDescriptor(0x140B, 11, 2, False, 0xB00B))
+    case.send(parts)
+    case.settle()
+
+    case.comment("a peer's header and the descriptor disagree on the format")
+    case.send([Part.whole(3, Header(0x140B, 19, 1).pack(), chunk_lines(rng, False, 1)[0])])
+    case.wait(FAIL_GAP)
+    case.descriptor(ChunkDescriptor(0x140B, 19, 1, True, 0xB013))
+    case.settle()
+
+    case.comment("a peer that claims a count of 1 and whose descriptor never comes")
+    case.send([Part.whole(2, Header(0x140B, 27, 1).pack(), chunk_lines(rng, False, 1)[0])])
+    case.wait(TIMEOUT_WAIT, timeouts=True)
+    case.settle()
+
+
+SECTIONS = [normal_chunks, bad_headers, framing_drops, framing_failures, excess, no_free_slot, timeouts,
+            ownership]
 
 
 def main():

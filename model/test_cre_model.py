@@ -26,6 +26,13 @@ def kinds(rail_slice: SliceModel) -> list[int]:
     return [model.report_fields(word)[0] for word in rail_slice.report_words()]
 
 
+def own(rail_slice, collective, chunk, contributions, bf16=False):
+    """Pass the chunk's descriptor and end the cycle, so it takes or joins its slot."""
+    assert rail_slice.descriptor(ChunkDescriptor(collective, chunk, contributions, bf16, 0).pack())
+    rail_slice.advance(1)
+    assert rail_slice.pending_descriptor is None
+
+
 def send(rail_slice, flow, header, lines=None, *, count=64, eop_at=63, sop=True, gap=3):
     """Send beats 0 to count-1 of a contribution, with rx_eop on beat eop_at."""
     lines = lines or [fill(ONE)] * model.LINES
@@ -77,8 +84,12 @@ def test_header_fields():
 
 def test_report_fields():
     word = model.report_word(Kind.EXCESS, 0x1234, 0x5ABC)
-    assert word == 0xABC_B_1234
-    assert model.report_fields(word) == (11, 0x1234, 0xABC)
+    assert word == 0x2BC_B_1234
+    assert model.report_fields(word) == (11, 0x1234, 0x2BC)
+    assert not model.report_owned(word)
+    owned = model.report_word(Kind.DONE, 0x0001, 0x07FF, owned=True)
+    assert owned == 0xFFF0_0001
+    assert model.report_fields(owned) == (0, 0x0001, 0x7FF) and model.report_owned(owned)
 
 
 def test_completion_record_fields():
@@ -109,6 +120,7 @@ def test_reduce_descriptor_ignores_reserved_bits():
 
 def test_first_beat_stored_unchanged():
     rail_slice = SliceModel()
+    own(rail_slice, 1, 0, 1)
     values = [0x8000, 0x0000, 0x0001, 0x83FF, 0x7C00, 0xFC00, 0x7BFF, 0x3555]
     send(rail_slice, 0, Header(1, 0, 1).pack(), [model.join_beat(values)] * 64)
     assert model.split_beat(rail_slice.frames[0].beats[0]) == values
@@ -117,6 +129,7 @@ def test_first_beat_stored_unchanged():
 def test_sum_follows_acceptance_order():
     # (1 + h) + h rounds to 1 twice, (h + h) + 1 is exact at 1 + 2h
     rail_slice = SliceModel()
+    own(rail_slice, 2, 0, 3)
     header = Header(2, 0, 3).pack()
     one, half = [fill(ONE)] * 64, [fill(HALF_ULP_OF_ONE)] * 64
     for beat in range(64):
@@ -131,6 +144,7 @@ def test_sum_follows_acceptance_order():
 
 def test_zero_signs_and_nan():
     rail_slice = SliceModel()
+    own(rail_slice, 3, 0, 2)
     header = Header(3, 0, 2).pack()
     first = model.join_beat([0x8000, 0x8000, 0x3C00, 0x7C00, 0x7C01, 0x0001, 0x7BFF, 0x1234])
     second = model.join_beat([0x8000, 0x0000, 0xBC00, 0xFC00, 0x3C00, 0x8001, 0x7BFF, 0x9234])
@@ -141,6 +155,7 @@ def test_zero_signs_and_nan():
 
 def test_bf16_chunk():
     rail_slice = SliceModel()
+    own(rail_slice, 4, 0, 2, bf16=True)
     header = Header(4, 0, 2, bf16=True).pack()
     first = model.join_beat([BF16_ONE, 0x7F7F, 0x0001, 0xFFC1, 0x3F81, 0, 0, 0])
     second = model.join_beat([BF16_ONE, 0x7F7F, 0x0001, 0x0000, 0x3B80, 0, 0, 0])
@@ -163,8 +178,13 @@ def test_contribution_joins_collecting_slot_silently():
     rail_slice = SliceModel()
     header = Header(5, 1, 2).pack()
     send(rail_slice, 0, header)
+    own(rail_slice, 5, 1, 2)
     send(rail_slice, 1, header)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.DONE]
+    assert rail_slice.report_words() == [
+        model.report_word(Kind.OPEN, 5, 1),
+        model.report_word(Kind.JOIN, 5, 1),
+        model.report_word(Kind.DONE, 5, 1, owned=True),
+    ]
     assert len(rail_slice.frames) == 1
 
 
@@ -190,20 +210,20 @@ def test_full_count_is_excess():
 def test_complete_slot_is_excess():
     rail_slice = SliceModel(slot_timeout=10_000)
     header = Header(8, 0, 1).pack()
+    own(rail_slice, 8, 0, 1)
     rail_slice.set_tx_ready(False)
     send(rail_slice, 0, header)
     send(rail_slice, 1, header)
     rail_slice.set_tx_ready(True)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.EXCESS, Kind.DONE]
+    assert kinds(rail_slice) == [Kind.EXCESS, Kind.DONE]
 
 
 def test_allocation_prefers_idle_bank():
     rail_slice = SliceModel()
     order = []
     for chunk in range(8):
-        rail_slice.descriptor(ChunkDescriptor(9, chunk, 2, False, 0).pack())
+        own(rail_slice, 9, chunk, 2)
         order.append(rail_slice._find(ChunkDescriptor(9, chunk, 2, False, 0).key))
-        rail_slice.advance(2)
     assert order == [0, 2, 4, 6, 1, 3, 5, 7]
 
 
@@ -224,7 +244,10 @@ def test_early_eop_fails_slot_and_closes_other_flows():
     header = Header(11, 3, 2).pack()
     send(rail_slice, 0, header, count=20, eop_at=-1)
     send(rail_slice, 1, header, count=10, eop_at=9)
+    assert rail_slice.slots[0].state is model.SlotState.FAILING
+    rail_slice.advance(model.RELEASE_CYCLES)
     assert kinds(rail_slice) == [Kind.OPEN, Kind.FAILED]
+    assert not model.report_owned(rail_slice.report_words()[-1])
     assert rail_slice.flows[1].state is model.FlowState.IDLE
     assert rail_slice.taken_slots() == 0
 
@@ -245,20 +268,45 @@ def test_missing_eop_fails_and_discards():
 
 def test_sop_on_open_flow_fails_and_starts_again():
     rail_slice = SliceModel()
+    own(rail_slice, 13, 8, 1)
     send(rail_slice, 0, Header(13, 0, 1).pack(), count=30, eop_at=-1)
     send(rail_slice, 0, Header(13, 8, 1).pack())
     assert rail_slice.report_words() == [
         model.report_word(Kind.OPEN, 13, 0),
         model.report_word(Kind.FAILED, 13, 0),
-        model.report_word(Kind.OPEN, 13, 8),
-        model.report_word(Kind.DONE, 13, 8),
+        model.report_word(Kind.DONE, 13, 8, owned=True),
     ]
+
+
+def test_restart_on_failing_slot_is_excess():
+    rail_slice = SliceModel()
+    header = Header(13, 1, 1).pack()
+    send(rail_slice, 0, header, count=30, eop_at=-1)
+    send(rail_slice, 0, header, count=2, eop_at=-1)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.EXCESS]
+    rail_slice.advance(model.RELEASE_CYCLES)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.EXCESS, Kind.FAILED]
+
+    # Once released, the chunk can open a slot again
+    send(rail_slice, 1, header, count=2, eop_at=-1)
+    assert kinds(rail_slice)[-1] == Kind.OPEN
+
+
+def test_failing_slot_key_is_excess_on_other_flow():
+    rail_slice = SliceModel()
+    header = Header(13, 2, 2).pack()
+    send(rail_slice, 0, header, count=10, eop_at=-1)
+    send(rail_slice, 1, header, count=5, eop_at=-1)
+    send(rail_slice, 1, header, count=1, eop_at=0, sop=False)
+    send(rail_slice, 2, header, count=1, eop_at=-1)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.EXCESS]
+    assert rail_slice.taken_slots() == 1
 
 
 def test_one_beat_contribution_is_framing():
     rail_slice = SliceModel()
     send(rail_slice, 1, Header(14, 2, 1).pack(), count=1, eop_at=0)
-    assert rail_slice.report_words() == [model.report_word(Kind.FRAMING, 14, 2)]
+    assert rail_slice.report_words() == [model.report_word(Kind.FRAMING, 0, 0)]
     assert rail_slice.taken_slots() == 0
     assert rail_slice.flows[1].state is model.FlowState.IDLE
 
@@ -267,7 +315,8 @@ def test_one_beat_contribution_on_open_flow():
     rail_slice = SliceModel()
     send(rail_slice, 1, Header(14, 2, 1).pack(), count=5, eop_at=-1)
     send(rail_slice, 1, Header(14, 3, 1).pack(), count=1, eop_at=0)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.FAILED, Kind.FRAMING]
+    rail_slice.advance(model.RELEASE_CYCLES)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.FRAMING, Kind.FAILED]
 
 
 def test_beat_on_idle_flow_is_framing():
@@ -287,7 +336,23 @@ def test_sop_ends_discarding_quietly():
     rail_slice = SliceModel()
     send(rail_slice, 0, Header(15, 0, 1).pack() ^ 1, count=10, eop_at=-1)
     send(rail_slice, 0, Header(15, 1, 1).pack())
-    assert kinds(rail_slice) == [Kind.BADHDR, Kind.OPEN, Kind.DONE]
+    own(rail_slice, 15, 1, 1)
+    assert kinds(rail_slice) == [Kind.BADHDR, Kind.OPEN, Kind.JOIN, Kind.DONE]
+
+
+def test_sop_on_closed_flow_reports_then_starts():
+    rail_slice = SliceModel()
+    header = Header(15, 2, 2).pack()
+    send(rail_slice, 0, header, count=10, eop_at=-1)
+    send(rail_slice, 1, header, count=5, eop_at=4)
+    rail_slice.advance(model.RELEASE_CYCLES)
+    assert rail_slice.flows[0].state is model.FlowState.CLOSED
+    send(rail_slice, 0, Header(15, 3, 2).pack(), count=1, eop_at=-1)
+    assert rail_slice.report_words()[-2:] == [
+        model.report_word(Kind.CLOSED, 15, 2),
+        model.report_word(Kind.OPEN, 15, 3),
+    ]
+    assert rail_slice.flows[0].state is model.FlowState.OPEN
 
 
 # Timers
@@ -298,9 +363,11 @@ def test_slot_timeout_counts_from_last_beat():
     send(rail_slice, 0, header, count=5, eop_at=-1, gap=150)
     assert kinds(rail_slice) == [Kind.OPEN]
     rail_slice.advance(199 - 150)
-    assert kinds(rail_slice) == [Kind.OPEN]
+    assert rail_slice.slots[0].state is model.SlotState.COLLECTING
     rail_slice.advance(1)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.TIMEOUT]
+    assert rail_slice.slots[0].state is model.SlotState.FAILING
+    rail_slice.advance(model.RELEASE_CYCLES)
+    assert rail_slice.report_words()[-1] == model.report_word(Kind.TIMEOUT, 16, 0)
     assert rail_slice.taken_slots() == 0
 
     # The rest of the contribution finds its slot gone
@@ -314,24 +381,28 @@ def test_descriptor_slot_times_out_from_taking():
     rail_slice.advance(299)
     assert rail_slice.reports == []
     rail_slice.advance(50)
-    assert rail_slice.reports == [(300, model.report_word(Kind.TIMEOUT, 17, 4))]
+    released = 300 + model.RELEASE_CYCLES
+    assert rail_slice.reports == [(released, model.report_word(Kind.TIMEOUT, 17, 4, owned=True))]
     assert rail_slice.time == 349
 
 
 def test_stall_reported_once_and_frame_kept():
     rail_slice = SliceModel(slot_timeout=500)
+    own(rail_slice, 18, 0, 1)
     rail_slice.set_tx_ready(False)
     send(rail_slice, 0, Header(18, 0, 1).pack())
     rail_slice.advance(5000)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.STALL]
+    assert rail_slice.report_words() == [model.report_word(Kind.STALL, 18, 0)]
     assert rail_slice.frames == []
     rail_slice.set_tx_ready(True)
-    assert kinds(rail_slice) == [Kind.OPEN, Kind.STALL, Kind.DONE]
+    assert kinds(rail_slice) == [Kind.STALL, Kind.DONE]
     assert len(rail_slice.frames) == 1
 
 
 def test_drain_follows_completion_order():
     rail_slice = SliceModel()
+    own(rail_slice, 19, 1, 2)
+    own(rail_slice, 19, 0, 2)
     rail_slice.set_tx_ready(False)
     first, second = Header(19, 1, 2).pack(), Header(19, 0, 2).pack()
     lines = [fill(ONE)] * 64
@@ -352,17 +423,77 @@ def test_descriptor_joins_peer_slot():
     send(rail_slice, 0, Header(20, 0, 2).pack(), count=3, eop_at=-1)
     descriptor = ChunkDescriptor(20, 0, 2, False, 0x123).pack()
     assert rail_slice.descriptor(descriptor)
+    assert rail_slice.descriptors_out == []
+    rail_slice.advance(1)
     assert rail_slice.report_words()[-1] == model.report_word(Kind.JOIN, 20, 0)
     assert rail_slice.descriptors_out == [descriptor]
+    assert rail_slice.slots[0].owned
+
+
+def test_count_reached_waits_for_descriptor():
+    rail_slice = SliceModel()
+    header = Header(20, 1, 2).pack()
+    send(rail_slice, 0, header)
+    send(rail_slice, 1, header)
+    send(rail_slice, 2, header, count=3, eop_at=-1)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.EXCESS]
+    assert rail_slice.slots[0].state is model.SlotState.COLLECTING
+    assert rail_slice.frames == []
+
+    own(rail_slice, 20, 1, 2)
+    assert rail_slice.report_words()[-2:] == [
+        model.report_word(Kind.JOIN, 20, 1),
+        model.report_word(Kind.DONE, 20, 1, owned=True),
+    ]
+    assert model.split_beat(rail_slice.frames[0].beats[7])[0] == 0x4000
+
+
+def test_count_reached_times_out_without_descriptor():
+    rail_slice = SliceModel(slot_timeout=400)
+    send(rail_slice, 0, Header(20, 2, 1).pack())
+    rail_slice.advance(400 + model.RELEASE_CYCLES)
+    assert rail_slice.report_words() == [
+        model.report_word(Kind.OPEN, 20, 2),
+        model.report_word(Kind.TIMEOUT, 20, 2),
+    ]
+    assert rail_slice.frames == []
+
+
+@pytest.mark.parametrize("descriptor", [ChunkDescriptor(20, 3, 2, False, 0),
+                                        ChunkDescriptor(20, 3, 1, True, 0)])
+def test_disagreeing_descriptor_fails_slot(descriptor):
+    rail_slice = SliceModel()
+    header = Header(20, 3, 1).pack()
+    send(rail_slice, 0, header)
+    send(rail_slice, 1, Header(20, 4, 1).pack(), count=10, eop_at=-1)
+    assert rail_slice.descriptor(descriptor.pack())
+    rail_slice.advance(1 + model.RELEASE_CYCLES)
+    assert rail_slice.report_words() == [
+        model.report_word(Kind.OPEN, 20, 3),
+        model.report_word(Kind.OPEN, 20, 4),
+        model.report_word(Kind.JOIN, 20, 3),
+        model.report_word(Kind.FAILED, 20, 3, owned=True),
+    ]
+    assert rail_slice.descriptors_out == [descriptor.pack()]
+    assert rail_slice.frames == [] and rail_slice.taken_slots() == 1
+
+
+def test_disagreeing_descriptor_closes_open_flows():
+    rail_slice = SliceModel()
+    send(rail_slice, 0, Header(20, 5, 2).pack(), count=10, eop_at=-1)
+    own(rail_slice, 20, 5, 3)
+    send(rail_slice, 0, 0, count=5, eop_at=-1, sop=False)
+    assert kinds(rail_slice) == [Kind.OPEN, Kind.JOIN, Kind.FAILED, Kind.CLOSED]
+    assert rail_slice.flows[0].state is model.FlowState.DISCARDING
 
 
 def test_descriptor_waits_for_free_slot():
     rail_slice = SliceModel()
     for chunk in range(8):
-        rail_slice.descriptor(ChunkDescriptor(21, chunk, 1, False, chunk).pack())
-        rail_slice.advance(2)
+        own(rail_slice, 21, chunk, 1)
     waiting = ChunkDescriptor(21, 8, 1, False, 8).pack()
     assert rail_slice.descriptor(waiting)
+    rail_slice.advance(1)
     assert not rail_slice.cd_in_ready
     assert len(rail_slice.descriptors_out) == 8
 
@@ -370,17 +501,33 @@ def test_descriptor_waits_for_free_slot():
     send(rail_slice, 0, Header(21, 3, 1).pack())
     assert rail_slice.cd_in_ready
     assert rail_slice.descriptors_out[-1] == waiting
-    assert rail_slice.report_words() == [model.report_word(Kind.DONE, 21, 3)]
+    assert rail_slice.report_words() == [model.report_word(Kind.DONE, 21, 3, owned=True)]
 
 
-def test_waiting_descriptor_joins_contribution():
+def test_waiting_descriptor_finds_no_slot_for_contribution():
     rail_slice = SliceModel()
     for chunk in range(8):
-        rail_slice.descriptor(ChunkDescriptor(22, chunk, 1, False, 0).pack())
+        own(rail_slice, 22, chunk, 1)
     rail_slice.descriptor(ChunkDescriptor(22, 8, 1, False, 0).pack())
     send(rail_slice, 0, Header(22, 8, 1).pack(), count=1, eop_at=-1)
     assert kinds(rail_slice) == [Kind.NOSLOT]
     assert not rail_slice.cd_in_ready
+
+
+def test_contribution_wins_free_slot_over_waiting_descriptor():
+    rail_slice = SliceModel()
+    for chunk in range(8):
+        own(rail_slice, 23, chunk, 1)
+    assert rail_slice.descriptor(ChunkDescriptor(23, 8, 1, False, 0).pack())
+    send(rail_slice, 0, Header(23, 3, 1).pack(), count=63, eop_at=-1)
+
+    # The last beat frees a slot, and a new contribution takes it in the same cycle
+    rail_slice.rx_beat(0, fill(ONE), eop=True)
+    rail_slice.rx_beat(1, fill(ONE), sop=True, header=Header(23, 9, 1).pack())
+    rail_slice.advance(1)
+    assert kinds(rail_slice) == [Kind.DONE, Kind.OPEN]
+    assert not rail_slice.cd_in_ready
+    assert len(rail_slice.descriptors_out) == 8
 
 
 def test_disabled_slice_takes_nothing():
@@ -413,7 +560,7 @@ def drain_queues(top):
 
 
 def done(top, rail, collective, chunk):
-    top.step({rail: model.report_word(Kind.DONE, collective, chunk)})
+    top.step({rail: model.report_word(Kind.DONE, collective, chunk, owned=True)})
 
 
 def test_segmenter_stripes_chunks():
@@ -453,38 +600,100 @@ def test_clean_record():
 
 def test_invalid_and_busy_records():
     top = enabled_top()
-    top.post(ReduceDescriptor(0x43, 0, 2, False, 0).pack())
-    top.post(ReduceDescriptor(0x44, 5, 0, False, 0).pack())
-    top.post(ReduceDescriptor(0x45, 5, 2, False, 0).pack())
+    for descriptor in (ReduceDescriptor(0x43, 0, 2, False, 0), ReduceDescriptor(0x44, 5, 0, False, 0),
+                       ReduceDescriptor(0x45, 5, 2, False, 0)):
+        assert top.post(descriptor.pack())
+        top.step()
     drain_queues(top)
-    top.post(ReduceDescriptor(0x45, 7, 2, False, 0).pack())
-    top.idle(5)
+
+    # An invalid descriptor with a busy identifier is only invalid
+    for descriptor in (ReduceDescriptor(0x45, 7, 2, False, 0), ReduceDescriptor(0x45, 0, 2, False, 0)):
+        assert top.post(descriptor.pack())
+        top.step()
     assert top.records == [
         CompletionRecord(0x43, 0, invalid=True),
         CompletionRecord(0x44, 5, invalid=True),
         CompletionRecord(0x45, 7, busy=True),
+        CompletionRecord(0x45, 0, invalid=True),
     ]
     assert top.entries_taken() == 1
 
 
+def test_immediate_record_holds_desc_ready():
+    top = enabled_top()
+    top.cpl_ready = False
+    assert top.post(ReduceDescriptor(0x53, 0, 2, False, 0).pack())
+    assert not top.desc_ready
+    top.step()
+    assert top.desc_ready
+
+    # The output holds the first record, so the second waits in the segmenter
+    assert top.post(ReduceDescriptor(0x54, 0, 2, False, 0).pack())
+    top.idle(5)
+    assert not top.desc_ready
+    top.cpl_ready = True
+    top.step()
+    assert not top.desc_ready
+    top.step()
+    assert top.desc_ready
+    assert [record.collective for record in top.records] == [0x53, 0x54]
+
+
 def test_failed_record_and_retiring_entry():
     top = enabled_top()
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 99)
     top.post(ReduceDescriptor(0x46, 2, 2, False, 0).pack())
     drain_queues(top)
 
     # Rail 1 fails and rail 0 still holds a slot, so the entry retires
-    top.step({1: model.report_word(Kind.TIMEOUT, 0x46, 1)})
+    top.step({1: model.report_word(Kind.TIMEOUT, 0x46, 1, owned=True)})
     top.step()
+    record_time = top.time
     assert top.records == [CompletionRecord(0x46, 2, failed=True, failed_rails=0x02)]
     assert top.entries[0].state is model.EntryState.RETIRING
+    assert top.entries[0].held == [1, 0, 0, 0, 0, 0, 0, 0]
     top.post(ReduceDescriptor(0x46, 2, 2, False, 0).pack())
     top.step()
     assert top.records[-1] == CompletionRecord(0x46, 2, busy=True)
 
-    # The last slot drains and frees the identifier
+    # The last slot drains, and the identifier is free a slot timeout after the record
     done(top, 0, 0x46, 0)
-    assert top.entries[0].state is model.EntryState.FREE
+    while top.entries[0].state is model.EntryState.RETIRING:
+        top.step()
+    assert 99 < top.time - record_time <= model.AGE_PULSES * (99 // 32 + 1) + 1
     assert top.apb_read(model.ADDRESS_RAILS + 8 + 16)[0] == 1
+
+
+def test_retiring_entry_waits_a_slot_timeout_after_its_record():
+    top = enabled_top()
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 1000)
+    top.post(ReduceDescriptor(0x4D, 2, 2, False, 0).pack())
+    drain_queues(top)
+    done(top, 0, 0x4D, 0)
+    top.step({1: model.report_word(Kind.FAILED, 0x4D, 1, owned=True)})
+    top.step()
+    assert top.records[-1].failed and top.entries[0].held == [0] * model.RAILS
+    record_time = top.time
+    while top.entries[0].state is model.EntryState.RETIRING:
+        top.step()
+    assert 1000 < top.time - record_time <= model.AGE_PULSES * (1000 // 32 + 1) + 1
+
+
+def test_silent_entry_is_free_once_its_slot_comes_back():
+    top = enabled_top(rail_timeout=50)
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 300)
+    top.post(ReduceDescriptor(0x4E, 1, 2, False, 0).pack())
+    drain_queues(top)
+    top.idle(40)
+    assert top.records == [CompletionRecord(0x4E, 1, silent=True, silent_rails=0x01)]
+    assert top.entries[0].state is model.EntryState.RETIRING
+
+    # The slot holds the descriptor past the slot timeout, and its owned timeout frees the entry
+    top.idle(1000)
+    assert top.entries[0].state is model.EntryState.RETIRING
+    top.step({0: model.report_word(Kind.TIMEOUT, 0x4E, 0, owned=True)})
+    top.step()
+    assert top.entries[0].state is model.EntryState.FREE
 
 
 def test_reasons_of_one_cycle_merge():
@@ -540,28 +749,55 @@ def test_report_restarts_silence_timer():
     assert top.apb_read(model.ADDRESS_RAILS + 4)[0] == 1
 
 
-def test_open_and_join_balance_held_count():
+def test_open_and_join_leave_held_count():
     top = enabled_top()
     top.post(ReduceDescriptor(0x4B, 1, 2, False, 0).pack())
     top.step({0: model.report_word(Kind.OPEN, 0x4B, 0)})
-    assert top.entries[0].held[0] == 2
+    assert top.entries[0].held[0] == 1
     drain_queues(top)
     top.step({0: model.report_word(Kind.JOIN, 0x4B, 0)})
     assert top.entries[0].held[0] == 1
     done(top, 0, 0x4B, 0)
+    assert top.entries[0].held[0] == 0
     top.step()
     assert top.entries[0].state is model.EntryState.FREE
 
 
+def test_peer_slot_before_entry_keeps_held_count():
+    top = enabled_top()
+    top.step({0: model.report_word(Kind.OPEN, 0x4F, 0)})
+    assert top.apb_read(model.ADDRESS_RAILS + 12)[0] == 1
+    top.post(ReduceDescriptor(0x4F, 1, 2, False, 0).pack())
+    drain_queues(top)
+    top.step({0: model.report_word(Kind.JOIN, 0x4F, 0)})
+    assert top.entries[0].held[0] == 1
+    done(top, 0, 0x4F, 0)
+    top.step()
+    assert top.records == [CompletionRecord(0x4F, 1)]
+    assert top.entries[0].state is model.EntryState.FREE
+
+
+def test_unowned_reports_leave_held_count():
+    top = enabled_top()
+    top.post(ReduceDescriptor(0x4F, 2, 2, False, 0).pack())
+    drain_queues(top)
+    top.step({0: model.report_word(Kind.TIMEOUT, 0x4F, 0),
+              1: model.report_word(Kind.FAILED, 0x4F, 1, owned=True)})
+    assert top.entries[0].held[:2] == [1, 0]
+
+
 def test_ended_entry_discards_queued_descriptors():
     top = enabled_top()
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 10)
     top.post(ReduceDescriptor(0x4C, 64, 2, False, 0).pack())
     top.idle(10)
     top.step({3: model.report_word(Kind.FAILED, 0x4C, 3)})
     top.idle(5)
     assert top.records[-1].failed
-    assert top.entries[0].state is model.EntryState.FREE
+    assert top.entries[0].held == [0] * model.RAILS
     assert all(top.take_chunk(rail) is None for rail in range(model.RAILS))
+    top.idle(model.AGE_PULSES)
+    assert top.entries[0].state is model.EntryState.FREE
 
 
 def test_records_leave_segmenter_first_then_lowest_entry():
@@ -670,7 +906,9 @@ def test_engine_timeout_fails_collective():
     engine.run(400)
     # Rail 1 got its descriptor a cycle later, so its timeout finds the entry ended
     assert engine.top.records == [CompletionRecord(0x0888, 2, failed=True, failed_rails=0x01)]
-    engine.run(10)
+    assert engine.top.entries[0].held == [0] * model.RAILS
+    assert engine.apb_read(model.ADDRESS_STATUS)[0] & 0xFF == 1
+    engine.run(220)
     assert engine.apb_read(model.ADDRESS_STATUS)[0] & 0xFF == 0
     assert engine.apb_read(model.ADDRESS_RAILS + 8)[0] == 1
 

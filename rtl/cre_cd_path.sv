@@ -21,11 +21,12 @@ module cre_cd_path (
   input  logic             alloc_pending,
   input  logic             report_room,
 
-  // Slot allocation
+  // Slot allocation and joins
   output logic             open_valid,
   output logic [31:0]      open_key,
   output logic             open_bf16,
   output logic [7:0]       open_contributions,
+  output logic [7:0]       join_slots,
 
   // Join report
   output logic             report_valid,
@@ -58,12 +59,13 @@ module cre_cd_path (
   assign passes = held_valid && report_room && !alloc_pending && buffer_ready && (joins || alloc_valid);
 
   assign open_valid = passes && !joins;
+  assign join_slots = matched & {8{passes}};
   assign open_key = held_key;
   assign open_bf16 = held_data[40];
   assign open_contributions = held_data[39:32];
 
   assign report_valid = passes && joins;
-  assign report_data = {held_data[27:16], 4'd5, held_data[15:0]};
+  assign report_data = {1'b0, held_data[26:16], 4'd5, held_data[15:0]};
 
   // Input register
   always_ff @(posedge core_clk) begin

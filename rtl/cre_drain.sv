@@ -8,6 +8,8 @@ module cre_drain (
   // Completed slots
   input  logic             complete_valid,
   input  logic [2:0]       complete_slot,
+  input  logic             join_complete_valid,
+  input  logic [2:0]       join_complete_slot,
   input  logic [7:0]       slot_bf16,
   input  logic [7:0][7:0]  slot_contributions,
   input  logic [7:0][31:0] slot_key,
@@ -37,19 +39,29 @@ module cre_drain (
 );
 
   // Completed slots wait in order
+  // A write and a descriptor can each complete a slot in the same cycle, and
+  // the write's slot is queued first.
   logic [2:0] queue [8];
   logic [2:0] queue_write;
+  logic [2:0] join_write;
   logic [2:0] queue_read;
   logic [3:0] queue_count;
+  logic [1:0] complete_count;
   logic       active;
   logic [2:0] frame_slot;
 
   assign start_valid = !active && queue_count != 4'd0;
   assign start_slot = queue[queue_read];
+  assign join_write = queue_write + 3'(complete_valid);
+  assign complete_count = 2'(complete_valid) + 2'(join_complete_valid);
 
   always_ff @(posedge core_clk) begin
-    if (complete_valid) begin
-      queue[queue_write] <= complete_slot;
+    for (int i = 0; i < 8; i++) begin
+      if (complete_valid && queue_write == 3'(i)) begin
+        queue[i] <= complete_slot;
+      end else if (join_complete_valid && join_write == 3'(i)) begin
+        queue[i] <= join_complete_slot;
+      end
     end
   end
 
@@ -59,9 +71,9 @@ module cre_drain (
       queue_read <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + 3'(complete_valid);
+      queue_write <= queue_write + 3'(complete_count);
       queue_read <= queue_read + 3'(start_valid);
-      queue_count <= queue_count + 4'(complete_valid) - 4'(start_valid);
+      queue_count <= queue_count + 4'(complete_count) - 4'(start_valid);
     end
   end
 
@@ -171,7 +183,8 @@ module cre_drain (
     end
   end
 
+  // Mark done as owned, because a slot completes only after its descriptor
   assign report_valid = done_valid || stall_valid;
-  assign report_data = {tx_header[27:16], done_valid ? 4'd0 : 4'd3, tx_header[15:0]};
+  assign report_data = {done_valid, tx_header[26:16], done_valid ? 4'd0 : 4'd3, tx_header[15:0]};
 
 endmodule

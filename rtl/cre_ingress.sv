@@ -176,12 +176,12 @@ module cre_ingress (
   logic [1:0]  flow_state [4];
   logic [2:0]  flow_slot [4];
   logic [5:0]  flow_beat [4];
-  logic [27:0] flow_key [4];
+  logic [26:0] flow_key [4];
 
   logic [1:0]  state_now;
   logic [2:0]  open_slot;
   logic [5:0]  beat_index;
-  logic [27:0] closed_key;
+  logic [26:0] closed_key;
   logic        is_open;
   logic        open_failing;
   logic        beat_last;
@@ -366,10 +366,10 @@ module cre_ingress (
 
   // Build the report
   // Kind 9 carries no header fields, and kind 12 those of the closed contribution.
-  logic [27:0] report_key;
+  logic [26:0] report_key;
 
-  assign report_key = report_kind == KIND_CLOSED ? closed_key : (report_kind == KIND_FRAMING ? 28'd0 : s1_key[27:0]);
-  assign report_data = {report_key[27:16], report_kind, report_key[15:0]};
+  assign report_key = report_kind == KIND_CLOSED ? closed_key : (report_kind == KIND_FRAMING ? 27'd0 : s1_key[26:0]);
+  assign report_data = {1'b0, report_key[26:16], report_kind, report_key[15:0]};
 
   // Update flow contexts
   // Releasing a failing slot closes every flow still open on it. The S1 beat
@@ -393,7 +393,7 @@ module cre_ingress (
   always_ff @(posedge core_clk) begin
     for (int f = 0; f < 4; f++) begin
       if ((open_valid || join_valid) && s1_flow == 2'(f)) begin
-        flow_key[f] <= s1_key[27:0];
+        flow_key[f] <= s1_key[26:0];
       end
     end
   end

@@ -77,6 +77,7 @@ module cre_slice (
   logic [31:0]      descriptor_key;
   logic             descriptor_bf16;
   logic [7:0]       descriptor_contributions;
+  logic [7:0]       descriptor_join;
 
   // S0: receive buffer
   logic         rx_buffer_ready;
@@ -207,6 +208,7 @@ module cre_slice (
     .open_key           (descriptor_key),
     .open_bf16          (descriptor_bf16),
     .open_contributions (descriptor_contributions),
+    .join_slots         (descriptor_join),
     .report_valid       (descriptor_report_valid),
     .report_data        (descriptor_report_data)
   );
@@ -223,6 +225,8 @@ module cre_slice (
   logic [2:0]  drain_done_slot;
   logic        complete_valid;
   logic [2:0]  complete_slot;
+  logic        join_complete_valid;
+  logic [2:0]  join_complete_slot;
   logic        release_report_valid;
   logic [31:0] release_report_data;
 
@@ -246,6 +250,7 @@ module cre_slice (
     .descriptor_key           (descriptor_key),
     .descriptor_bf16          (descriptor_bf16),
     .descriptor_contributions (descriptor_contributions),
+    .descriptor_join          (descriptor_join),
     .write_valid              (write_valid),
     .write_slot               (write_slot),
     .write_last               (write_last),
@@ -256,6 +261,8 @@ module cre_slice (
     .drain_done_slot          (drain_done_slot),
     .complete_valid           (complete_valid),
     .complete_slot            (complete_slot),
+    .join_complete_valid      (join_complete_valid),
+    .join_complete_slot       (join_complete_slot),
     .slot_taken               (slot_taken),
     .slot_collecting          (slot_collecting),
     .slot_failing             (slot_failing),
@@ -338,31 +345,33 @@ module cre_slice (
   assign tx_valid = tx_raw_valid && rst_n;
 
   cre_drain u_drain (
-    .core_clk           (core_clk),
-    .rst_n              (rst_n),
-    .cfg_slot_timeout   (cfg_slot_timeout),
-    .complete_valid     (complete_valid),
-    .complete_slot      (complete_slot),
-    .slot_bf16          (slot_bf16),
-    .slot_contributions (slot_contributions),
-    .slot_key           (slot_key),
-    .start_valid        (drain_start_valid),
-    .start_slot         (drain_start_slot),
-    .done_valid         (drain_done_valid),
-    .done_slot          (drain_done_slot),
-    .read_valid         (drain_read_valid),
-    .read_ready         (drain_read_ready),
-    .read_slot          (drain_read_slot),
-    .read_line          (drain_read_line),
-    .read_data          (drain_read_data),
-    .tx_valid           (tx_raw_valid),
-    .tx_ready           (tx_ready),
-    .tx_data            (tx_data),
-    .tx_sop             (tx_sop),
-    .tx_eop             (tx_eop),
-    .tx_header          (tx_header),
-    .report_valid       (drain_report_valid),
-    .report_data        (drain_report_data)
+    .core_clk            (core_clk),
+    .rst_n               (rst_n),
+    .cfg_slot_timeout    (cfg_slot_timeout),
+    .complete_valid      (complete_valid),
+    .complete_slot       (complete_slot),
+    .join_complete_valid (join_complete_valid),
+    .join_complete_slot  (join_complete_slot),
+    .slot_bf16           (slot_bf16),
+    .slot_contributions  (slot_contributions),
+    .slot_key            (slot_key),
+    .start_valid         (drain_start_valid),
+    .start_slot          (drain_start_slot),
+    .done_valid          (drain_done_valid),
+    .done_slot           (drain_done_slot),
+    .read_valid          (drain_read_valid),
+    .read_ready          (drain_read_ready),
+    .read_slot           (drain_read_slot),
+    .read_line           (drain_read_line),
+    .read_data           (drain_read_data),
+    .tx_valid            (tx_raw_valid),
+    .tx_ready            (tx_ready),
+    .tx_data             (tx_data),
+    .tx_sop              (tx_sop),
+    .tx_eop              (tx_eop),
+    .tx_header           (tx_header),
+    .report_valid        (drain_report_valid),
+    .report_data         (drain_report_data)
   );
 
   // Reports

@@ -19,11 +19,12 @@ module cre_slot_table (
   input  logic [2:0]      sum_slot,
   input  logic [7:0]      touch,
 
-  // Descriptor allocation
+  // Descriptor allocation and joins
   input  logic            descriptor_open_valid,
   input  logic [31:0]     descriptor_key,
   input  logic            descriptor_bf16,
   input  logic [7:0]      descriptor_contributions,
+  input  logic [7:0]      descriptor_join,
 
   // Pipeline
   input  logic            write_valid,
@@ -38,6 +39,8 @@ module cre_slot_table (
   input  logic [2:0]      drain_done_slot,
   output logic            complete_valid,
   output logic [2:0]      complete_slot,
+  output logic            join_complete_valid,
+  output logic [2:0]      join_complete_slot,
 
   // Slot view
   output logic [7:0]      slot_taken,
@@ -65,6 +68,7 @@ module cre_slot_table (
   localparam logic [2:0] DRAINING = 3'd5;
 
   logic [2:0]  state [8];
+  logic [7:0]  owned;
   logic [7:0]  to_start [8];
   logic [7:0]  to_finish [8];
   logic [15:0] time_left [8];
@@ -137,12 +141,60 @@ module cre_slot_table (
     end
   end
 
-  // Count a contribution as finished at the write of its last beat
+  // Check a joining descriptor against the slot
+  logic [7:0] descriptor_agrees;
+  logic [7:0] descriptor_breaks;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      descriptor_agrees[s] = slot_bf16[s] == descriptor_bf16 && slot_contributions[s] == descriptor_contributions;
+      descriptor_breaks[s] = descriptor_join[s] && slot_collecting[s] && !descriptor_agrees[s];
+    end
+  end
+
+  // Mark slots that a descriptor opened or joined
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n) begin
+        owned[s] <= 1'b0;
+      end else if (key_load[s]) begin
+        owned[s] <= descriptor_open_valid;
+      end else if (descriptor_join[s]) begin
+        owned[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Complete an owned slot at the write of its last contribution's last beat
   logic last_to_finish;
 
   assign last_to_finish = to_finish[write_slot] == 8'd1;
-  assign complete_valid = write_valid && write_last && last_to_finish && slot_collecting[write_slot];
+  assign complete_valid = write_valid && write_last && last_to_finish && slot_collecting[write_slot] && owned[write_slot];
   assign complete_slot = write_slot;
+
+  // Complete a slot whose count is reached when its descriptor joins
+  // The last write may land in the same cycle. Only a slot not yet owned
+  // completes here, so the two completions never name the same slot.
+  logic [7:0] finished;
+  logic [7:0] join_completes;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      finished[s] = to_finish[s] == 8'd0 || (to_finish[s] == 8'd1 && write_valid && write_last && write_slot == 3'(s));
+      join_completes[s] = descriptor_join[s] && descriptor_agrees[s] && slot_collecting[s] && !owned[s] && finished[s];
+    end
+  end
+
+  assign join_complete_valid = |join_completes;
+
+  always_comb begin
+    join_complete_slot = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      if (descriptor_join[s]) begin
+        join_complete_slot = 3'(s);
+      end
+    end
+  end
 
   // Release one failing slot a cycle once its writes have landed
   logic [7:0] releasable;
@@ -167,11 +219,14 @@ module cre_slot_table (
     end
   end
 
-  logic [27:0] release_key;
+  // A descriptor that joins in the release cycle still owns the slot
+  logic [26:0] release_key;
+  logic        release_owned;
 
-  assign release_key = 28'(slot_key[release_slot]);
+  assign release_key = 27'(slot_key[release_slot]);
+  assign release_owned = owned[release_slot] || descriptor_join[release_slot];
   assign report_valid = release_valid;
-  assign report_data = {release_key[27:16], state[release_slot] == TIMED_OUT ? 4'd1 : 4'd2, release_key[15:0]};
+  assign report_data = {release_owned, release_key[26:16], state[release_slot] == TIMED_OUT ? 4'd1 : 4'd2, release_key[15:0]};
 
   // Slot states
   always_ff @(posedge core_clk) begin
@@ -186,9 +241,9 @@ module cre_slot_table (
             end
           end
           COLLECTING: begin
-            if (complete_valid && complete_slot == 3'(s)) begin
+            if ((complete_valid && complete_slot == 3'(s)) || join_completes[s]) begin
               state[s] <= COMPLETE;
-            end else if (fail_valid && fail_slot == 3'(s)) begin
+            end else if ((fail_valid && fail_slot == 3'(s)) || descriptor_breaks[s]) begin
               state[s] <= BROKEN;
             end else if (expired[s] && !touch[s]) begin
               state[s] <= TIMED_OUT;

@@ -1,7 +1,7 @@
 // Engine top
 
 module cre_top #(
-  parameter int COLLECTIVES = 16
+  parameter int COLLECTIVES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -479,6 +479,7 @@ module cre_top #(
   ) u_tracker (
     .core_clk(core_clk),
     .rst_n(reset_stage3),
+    .age_period(cfg_slot_timeout[15:5]),
     .take_valid(take_valid),
     .take_entry(take_entry),
     .take_collective(take_collective),
@@ -637,25 +638,25 @@ module cre_top #(
       .scan_out(slice_scan_out[R])
     );
 
-    // Report stages
+    // Report stages carry the owned bit, kind and collective
     logic        rpt_stage_valid;
-    logic [19:0] rpt_stage_data;
+    logic [20:0] rpt_stage_data;
     logic        rpt_valid;
-    logic [19:0] rpt_data;
+    logic [20:0] rpt_data;
 
     cre_pipe_stage #(
-      .WIDTH(20)
+      .WIDTH(21)
     ) u_rpt_stage1 (
       .core_clk(core_clk),
       .rst_n(rail_reset_stage3),
       .in_valid(slice_rpt_valid),
-      .in_data(slice_rpt_data[19:0]),
+      .in_data({slice_rpt_data[31], slice_rpt_data[19:0]}),
       .out_valid(rpt_stage_valid),
       .out_data(rpt_stage_data)
     );
 
     cre_pipe_stage #(
-      .WIDTH(20)
+      .WIDTH(21)
     ) u_rpt_stage2 (
       .core_clk(core_clk),
       .rst_n(rail_reset_stage3),
@@ -673,7 +674,8 @@ module cre_top #(
       .core_clk(core_clk),
       .rst_n(rail_reset_stage3),
       .rpt_valid(rpt_valid),
-      .rpt_data(rpt_data),
+      .rpt_owned(rpt_data[20]),
+      .rpt_data(rpt_data[19:0]),
       .take_valid(take_valid),
       .take_entry(take_entry),
       .take_collective(take_collective),

@@ -6,6 +6,7 @@ module cre_tracker #(
 ) (
   input  logic                              core_clk,
   input  logic                              rst_n,
+  input  logic [10:0]                       age_period,
 
   // Entry take
   input  logic                              take_valid,
@@ -71,13 +72,41 @@ module cre_tracker #(
   // End an active entry when nothing is due or a rail reports trouble
   logic [COLLECTIVES-1:0] take_select;
   logic [COLLECTIVES-1:0] held_clear;
+  logic [COLLECTIVES-1:0] ended_clean;
   logic [COLLECTIVES-1:0] end_now;
 
   always_comb begin
     for (int e = 0; e < COLLECTIVES; e++) begin
       take_select[e] = take_valid && take_entry == ENTRY_BITS'(e);
       held_clear[e] = held_zero_now[e] == 8'hFF;
+      ended_clean[e] = silent_rails[e] == 8'd0 && failed_rails[e] == 8'd0;
       end_now[e] = active[e] && (due_now[e] == 8'd0 || silent_now[e] != 8'd0 || failed_now[e] != 8'd0);
+    end
+  end
+
+  // Pulse every 1/32 of the slot timeout to age retiring entries
+  // The period is SLOT_TIMEOUT[15:5] + 1 cycles, so 33 pulses after a record
+  // always span more than the slot timeout and at most about 1/32 more.
+  logic [10:0] age_step;
+  logic        age_pulse;
+
+  assign age_pulse = age_step >= age_period;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || age_pulse) begin
+      age_step <= 11'd0;
+    end else begin
+      age_step <= age_step + 11'd1;
+    end
+  end
+
+  // Count the pulses still due for each retiring entry
+  logic [COLLECTIVES-1:0][5:0] age_left;
+  logic [COLLECTIVES-1:0]      aged;
+
+  always_comb begin
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      aged[e] = age_left[e] == 6'd0;
     end
   end
 
@@ -163,20 +192,32 @@ module cre_tracker #(
           sent[e] <= 1'b1;
         end
 
-        // Free the entry once nothing on any rail carries its identifier. A record is taken
-        // two edges after its entry ends at the earliest, when the rail counts include the last push.
+        // Free a clean entry once its record is taken, and retire any other
         if (release_entry[e]) begin
           sent[e] <= 1'b0;
-          if (held_clear[e]) begin
+          if (ended_clean[e]) begin
             taken[e] <= 1'b0;
           end else begin
             retiring[e] <= 1'b1;
           end
         end
-        if (retiring[e] && held_clear[e]) begin
+
+        // Free a retiring entry once it is aged and nothing on any rail holds it
+        if (retiring[e] && aged[e] && held_clear[e]) begin
           taken[e] <= 1'b0;
           retiring[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Age retiring entries from the cycle in which their record is taken
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      if (release_entry[e]) begin
+        age_left[e] <= 6'd33;
+      end else if (retiring[e] && age_pulse && !aged[e]) begin
+        age_left[e] <= age_left[e] - 6'd1;
       end
     end
   end

@@ -8,8 +8,9 @@ module cre_tracker_rail #(
   input  logic                   core_clk,
   input  logic                   rst_n,
 
-  // Reports of the slice
+  // Reports of the slice, without the chunk field
   input  logic                   rpt_valid,
+  input  logic                   rpt_owned,
   input  logic [19:0]            rpt_data,
 
   // Entry taken by the segmenter
@@ -99,7 +100,6 @@ module cre_tracker_rail #(
   logic        kind_entry;
   logic        kind_done;
   logic        kind_fail;
-  logic        kind_open;
   logic        kind_release;
   logic        kind_drop;
 
@@ -108,8 +108,7 @@ module cre_tracker_rail #(
   assign kind_entry = kind <= 4'd5;
   assign kind_done = kind == 4'd0;
   assign kind_fail = kind >= 4'd1 && kind <= 4'd3;
-  assign kind_open = kind == 4'd4;
-  assign kind_release = kind_done || kind == 4'd1 || kind == 4'd2 || kind == 4'd5;
+  assign kind_release = rpt_owned && kind <= 4'd2;
   assign kind_drop = kind >= 4'd8 && kind <= 4'd12;
 
   // Match the report against taken entries
@@ -203,21 +202,20 @@ module cre_tracker_rail #(
     end
   end
 
-  // Count slots and descriptors that carry each identifier
-  logic [COLLECTIVES-1:0][1:0] held_up;
+  // Count descriptors queued or owning a slot
+  // A descriptor counts from its push until its queue discards it or its
+  // slot reports done, timeout or failed with the owned bit. At most 9 wait
+  // in the queue, the stages and the slice, 8 own slots, and 11 owned reports
+  // are still on their way, so 5 bits never wrap.
+  logic [COLLECTIVES-1:0]      held_up;
   logic [COLLECTIVES-1:0][1:0] held_down;
-  logic [COLLECTIVES-1:0][5:0] held_sum;
-  logic [COLLECTIVES-1:0][4:0] held_next;
+  logic [5:0]                  held_sum [COLLECTIVES];
 
   always_comb begin
     for (int e = 0; e < COLLECTIVES; e++) begin
-      held_up[e] = 2'(push_seen && push_seen_entry == ENTRY_BITS'(e)) + 2'(match[e] && kind_open);
+      held_up[e] = push_seen && push_seen_entry == ENTRY_BITS'(e);
       held_down[e] = 2'(discard_seen && discard_seen_entry == ENTRY_BITS'(e)) + 2'(match[e] && kind_release);
-
-      // Stop at zero. An open that came before its collective took the entry went unmatched,
-      // so the join and done that follow would otherwise take the count below zero.
-      held_sum[e] = {1'b0, held_count[e]} + {4'd0, held_up[e]} - {4'd0, held_down[e]};
-      held_next[e] = held_sum[e] > 6'd31 ? 5'd0 : 5'(held_sum[e]);
+      held_sum[e] = {1'b0, held_count[e]} + {5'd0, held_up[e]} - {4'd0, held_down[e]};
     end
   end
 
@@ -225,8 +223,8 @@ module cre_tracker_rail #(
     for (int e = 0; e < COLLECTIVES; e++) begin
       if (take_select[e]) begin
         held_count[e] <= 5'd0;
-      end else if (held_up[e] != 2'd0 || held_down[e] != 2'd0) begin
-        held_count[e] <= held_next[e];
+      end else if (held_up[e] || held_down[e] != 2'd0) begin
+        held_count[e] <= held_sum[e][4:0];
       end
     end
   end
@@ -325,6 +323,16 @@ module cre_tracker_rail #(
         2'd2: counter_data <= fail_counter;
         default: counter_data <= unmatched_counter;
       endcase
+    end
+  end
+
+  // Checks
+  // Bit 5 of the sum is set when a count would pass 31 or fall below 0.
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < COLLECTIVES; e++) begin
+        assert (!(held_up[e] || held_down[e] != 2'd0) || !held_sum[e][5]);
+      end
     end
   end
 
