@@ -1,0 +1,53 @@
+# Rail slice, scan shift mode
+
+# Times in ps, capacitance in fF
+
+# Clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging macro has a typical view only, so its own delays get 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Long-life grade, written by make grade
+if {[info exists ::env(GRADE_DIR)]} {
+  source $::env(GRADE_DIR)/derate.sdc
+} else {
+  source build/grade/derate.sdc
+}
+
+# Electrical limits
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [get_clocks core_clk]
+
+# Hold scan shift on in sign-off. The flow times the functional mode only.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port drive and load. Timing views are written without the driving cell,
+# which the model would otherwise count into every arc.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets
+#
+# The top gives every port 4.5 ns in shift. A slice pin can sit up to 450 um
+# of strip from the top's scan and rail ports, which adds up to 0.5 ns of
+# repeaters and wire, so every slice port gets 5 ns.
+source /opt/signoff/sdc.tcl
+set core_io [at_mean_arrival core_clk]
+
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_io -max 5000 $inputs
+set_input_delay {*}$core_io -min 0 $inputs
+set_output_delay {*}$core_io -max 5000 [all_outputs]
+set_output_delay {*}$core_io -min 0 [all_outputs]

@@ -1,0 +1,59 @@
+# Engine top, scan shift mode
+
+# Times in ps, capacitance in fF
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 40 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging macro has a typical view only, so its own delays get 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Long-life grade, written by make grade
+if {[info exists ::env(GRADE_DIR)]} {
+  source $::env(GRADE_DIR)/derate.sdc
+} else {
+  source build/grade/derate.sdc
+}
+
+# Electrical limits
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [get_clocks {core_clk apb_clk}]
+
+# Hold scan shift on in sign-off. The flow times the functional mode only.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_io [at_mean_arrival core_clk]
+set apb_io [at_mean_arrival apb_clk]
+
+# Both clocks come from the tester in shift, in phase, and the chain crosses
+# from the core flops to the APB flops through a lockup latch, so the two
+# clocks are timed together here.
+set apb_ports [get_ports -filter "direction == input" {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set core_inputs [get_ports -filter "direction == input" {rail* desc_* cpl_* scan_* core_rst_n}]
+set_input_delay {*}$core_io -max 4500 $core_inputs
+set_input_delay {*}$core_io -min 0 $core_inputs
+set_input_delay {*}$apb_io -max 4500 $apb_ports
+set_input_delay {*}$apb_io -min 0 $apb_ports
+
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set core_outputs [get_ports -filter "direction == output" {rail* desc_* cpl_* scan_*}]
+set_output_delay {*}$core_io -max 4500 $core_outputs
+set_output_delay {*}$core_io -min 0 $core_outputs
+set_output_delay {*}$apb_io -max 4500 $apb_outputs
+set_output_delay {*}$apb_io -min 0 $apb_outputs

@@ -1,0 +1,26 @@
+# Rail slice power grid
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps. The M7 straps are the block's supply pins, which the
+# top joins from M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the V6 cuts for the deck, which wants more than pdngen's default
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Join the staging macros' M4 supply pins to the M5 straps above them
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid staging -layers {M4 M5}

@@ -1,0 +1,57 @@
+# Engine top
+
+export DESIGN_NAME = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM = asap7
+LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Placed slice views, once they exist. Synthesis keeps the slice a black box.
+SLICE_VIEWS = $(PROJECT_ROOT)/build/cre_slice/views
+LEVEL_LEFS = $(wildcard $(SLICE_VIEWS)/cre_slice.lef)
+LEVEL_SLOW_LIBS = $(wildcard $(SLICE_VIEWS)/cre_slice_SS.lib)
+LEVEL_FAST_LIBS = $(wildcard $(SLICE_VIEWS)/cre_slice_FF.lib)
+include $(LEVEL_DIR)../common/kit.mk
+
+# Sources
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cre_top/func.sdc
+
+# Synthesis
+export SYNTH_BLACKBOXES = cre_slice
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan
+#
+# Width: eight slices of 111.024 um with seven channels of 8.64 um, and
+# 0.864 um at each end, make 950.4 um.
+#
+# Height: a 19.98 um strip on the south edge holds the segmenter, the tracker
+# centre, the register bank and the APB port below slices 3 and 4, and each
+# rail's share of the tracker and its strip stages below its own slice (about
+# 600 um2 of cells a rail, 5.4 um of strip at 50%). The slices take 126.9 um
+# and a 5.13 um strip on the north edge holds the rail port buffers, so the
+# die is 152.01 um high, 6.25 to 1. The core leaves two rows at the south
+# and north edges, because a rail on the die edge loses its vias.
+export DIE_AREA = 0 0 950.4 152.01
+export CORE_AREA = 0 0.54 950.4 151.47
+export FOOTPRINT_TCL = $(LEVEL_DIR)floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.864
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(LEVEL_DIR)pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply.tcl
+export PLACE_DENSITY = 0.45
+
+# Clock tree
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(LEVEL_DIR)clock.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing and ECO
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl
