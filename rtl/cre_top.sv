@@ -601,6 +601,15 @@ module cre_top #(
       slot_timeout_stage2 <= slot_timeout_stage1;
     end
 
+    // Reserved header bits, tied here
+    // The slice drives tx_header[55:41] as constant 0, so its timing model has
+    // no arc to them. Tying them at the top keeps the top's ports timed.
+    // verilator lint_off UNUSEDSIGNAL
+    logic [63:0] slice_tx_header;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign rail_tx_header[R] = {slice_tx_header[63:56], 15'd0, slice_tx_header[40:0]};
+
     // Slice, whose report chunk field the tracker does not use
     logic        slice_rpt_valid;
     // verilator lint_off UNUSEDSIGNAL
@@ -622,7 +631,7 @@ module cre_top #(
       .tx_data(rail_tx_data[R]),
       .tx_sop(rail_tx_sop[R]),
       .tx_eop(rail_tx_eop[R]),
-      .tx_header(rail_tx_header[R]),
+      .tx_header(slice_tx_header),
       .cd_in_valid(cd_in_valid),
       .cd_in_ready(cd_in_ready),
       .cd_in_data(cd_in_data),
