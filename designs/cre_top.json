@@ -52,8 +52,8 @@
   "bench": {
     "top": "cre_top_tb",
     "files": [
-      "tb/cre_tb_pkg.sv",
       "tb/cre_stage_probe_pkg.sv",
+      "tb/cre_tb_pkg.sv",
       "tb/top/cre_top_bench_pkg.sv",
       "tb/cre_top_tb.sv"
     ],
@@ -66,10 +66,10 @@
       "+test=identifier",
       "+test=dead_rail",
       "+test=registers",
-      "+test=apb_reset",
+      "+test=apb_core_reset",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +apb_period_ns=9.93"
     ],
     "timescale": "1ns/1ps"
   },
