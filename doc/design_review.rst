@@ -266,3 +266,41 @@ them.
        from the queue pushes and the ``open``, ``join`` and terminal
        reports.
      - Top bench run ``identifier``.
+
+Protocol models
+---------------
+
+The Murphi models (see *Protocol models*) found two faults in the plan's
+chunk protocol. Both are fixed in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A slot times out, and a late peer contribution of the same chunk takes
+       the freed slot again. The window rule counts a chunk as open until its
+       drain is seen, and a failed chunk never drains, so the rail side
+       either waits for ever or sends a chunk beyond the slots.
+     - medium
+     - The interface states that a chunk whose slot timed out or failed
+       leaves the window when its collective's completion record has been
+       emitted, and that the rest of that collective may then be lost.
+     - The chunk protocol model with a slow rail. A directed slice test of
+       the sequence is not written yet and is listed as open.
+   * - M2
+     - A peer header with a good CRC but a count of 1 opens the slot first.
+       The slot completes and drains without the local contribution, and
+       reports ``done``, so the collective ends clean with a wrong sum.
+     - high
+     - A slot completes only once its chunk descriptor has passed through
+       it, and a descriptor that disagrees with a collecting slot's format or
+       count fails the slot.
+     - Slice bench run ``framing`` (a descriptor that disagrees with its
+       slot); top bench run ``registers`` (a disagreeing descriptor on every
+       rail); the chunk protocol model's count variant.

@@ -12,3 +12,31 @@ test-model:
 # run the adder lane against the exact model's vectors
 test-fp:
 	bash tests/fp_add/run.sh
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
+
+# sign-off's function checks on the RTL, each with its own output folder
+bench-slice:
+	signoff run signoff/cre_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice_bench
+
+bench-top:
+	signoff run signoff/cre_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_bench
+
+mutants-slice:
+	signoff run signoff/cre_slice.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice_mutants
+
+mutants-top:
+	signoff run signoff/cre_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_mutants
+
+# constraints and taps of each level before routing
+early-slice: early-inputs
+	signoff run signoff/cre_slice.toml --early build/cre_slice/early/cre_slice.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice_early
+
+early-top: early-inputs
+	signoff run signoff/cre_top.toml --early build/cre_top/early/cre_top.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
+# everything that CI runs
+ci: test-model test-fp bench-slice mutants-slice bench-top mutants-top flow-ci early-slice early-top
+	@echo "ci: all steps passed"
