@@ -1,7 +1,9 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-cre_slice-synth-1,32df287,cre_slice,synth,,,,,,6079,30510,first synthesis of the RTL in the work tree; outline sized from its area
-cre_slice-place-1,32df287,cre_slice,place,0.040,0.000,-0.017,1,,6378,36438,ideal clocks; setup SS; hold FF; 46.0% utilization
-cre_top-synth-1,32df287,cre_top,synth,,,,,,7571,51337,COLLECTIVES 16; 8 gives 37760 cells and 24 gives 63862
-cre_slice-place-2,32df287,cre_slice,place,0.020,0.000,-0.017,0,,6381,36288,supply pins joined after placement; level and floorplan checks pass
-cre_top-place-1,32df287,cre_top,place,-0.024,-0.499,-0.006,0,,121294,67978,slice views from its placed database; 120 constant rail outputs unconstrained
-cre_slice-cts-1,32df287,cre_slice,cts,-0.002,-0.002,-0.000,,,,,first tree; skew 276 ps; clock slew 72.8 ps at macro clock pins; 2364 hold buffers
+cre_slice-synth-1,uncommitted,cre_slice,synth,,,,,,6079,30510,first synthesis of the RTL in the work tree; outline sized from its area
+cre_slice-place-1,uncommitted,cre_slice,place,0.040,0.000,-0.017,1,,6378,36438,ideal clocks; setup SS; hold FF; 46.0% utilization
+cre_top-synth-1,uncommitted,cre_top,synth,,,,,,7571,51337,COLLECTIVES 16; 8 gives 37760 cells and 24 gives 63862
+cre_slice-place-2,9b3b329,cre_slice,place,0.020,0.000,-0.017,0,,6381,36288,supply pins joined after placement; level and floorplan checks pass
+cre_top-place-1,uncommitted,cre_top,place,-0.024,-0.499,-0.006,0,,121294,67978,slice views from its placed database; 120 constant rail outputs unconstrained
+cre_slice-cts-1,9b3b329,cre_slice,cts,-0.002,-0.002,-0.000,,,,,first tree; skew 276 ps; clock slew 72.8 ps at macro clock pins; 2364 hold buffers
+cre_top-synth-2,0c4f5f9,cre_top,synth,,,,,,5426,36491,COLLECTIVES 8; engine 280195 cells
+cre_top-place-2,0c4f5f9,cre_top,place,0.099,0.000,-0.006,0,,119057,52630,COLLECTIVES 8; ideal clocks; slice views from cre_slice-place-2
