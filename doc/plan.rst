@@ -255,6 +255,14 @@ utilization target this gives about 10,500 um2, or about 93 um by 112 um. The
 placed cell area with taps, hold buffers, the clock tree and repair included,
 not from the synthesis count.
 
+The first synthesis gave 30,500 cells and 3,830 um2 of standard cells, 16%
+over the estimate. With 12% more for scan and 20% for the tree, hold buffers
+and repair, the final slice holds about 5,130 um2 of cells beside the
+2,250 um2 of macros, which at 53% needs about 13,840 um2. The bank row sets
+the core width at 110.16 um (four banks of 22.7 um, each in its own quarter),
+so the core is 125.82 um high and the die 111.024 um by 126.9 um. The placed
+slice reads 46% before the tree, hold repair and scan.
+
 The four banks lie along the south edge as facing pairs. The two macros of a
 bank are mirrored so that their pin edges face a shared channel, which
 carries the bank's address and data and the hold buffers on the macros'
@@ -277,7 +285,11 @@ Top
 ~~~
 
 Eight slices with seven channels of 12 um, a 20 um south strip and a 5 um
-north strip give a top of about 832 um by 139 um, about 6:1. The slices sit in
+north strip give a top of about 832 um by 139 um, about 6:1, with the first
+estimate of the slice. With the slice's own outline the die is 950.4 um by
+152.01 um (6.25:1), with channels of 8.64 um and a south strip of about
+20 um. The core starts and ends two rows inside the die, so that the first
+and last supply rails lie wholly inside it. The slices sit in
 one row, rail 0 at the west. Each rail's ports sit on the north edge directly
 above the matching slice pins, with only a port buffer between. The
 segmenter, the central part of the tracker and the APB block sit in the south
@@ -285,6 +297,18 @@ strip below slices 3 and 4, beside the host ports, and each rail's share of
 the tracker sits in the strip below its slice.
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets follow from the top's. A rail port of the slice faces
+the top's port through one port buffer and under 10 um of wire. The top gives
+the rail 500 ps outside, and the buffer (about 30 ps at SS with the grade)
+and its wire bring that to 550 ps at the slice pin. The south-edge ports are
+driven by, or captured in, the top's strip registers below the slice: their
+clock-to-output (about 60 ps), two repeaters and up to 60 um of wire come to
+about 150 ps, which is rounded up to 250 ps. In ``shift`` every slice port
+has 5 ns.
 
 Power
 -----
