@@ -37,6 +37,18 @@ early-slice: early-inputs
 early-top: early-inputs
 	signoff run signoff/cre_top.toml --early build/cre_top/early/cre_top.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
-# everything that CI runs
-ci: test-model test-fp bench-slice mutants-slice bench-top mutants-top flow-ci early-slice early-top
+# everything that CI runs: the function checks and the flow side by side,
+# seven threads each
+CI_JOBS ?= 7
+
+.PHONY: ci-function ci-flow
+
+ci:
+	$(MAKE) --no-print-directory -Oline -j 2 ci-function ci-flow SIGNOFF_JOBS=$(CI_JOBS) NUM_CORES=$(CI_JOBS)
 	@echo "ci: all steps passed"
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 test-model test-fp bench-slice mutants-slice bench-top mutants-top
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 flow-ci early-slice early-top
