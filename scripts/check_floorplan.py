@@ -213,11 +213,62 @@ def check_settings(check, level, targets):
                  f"flow routes signals up to {layer}, target {targets['max_routing_layer']}")
 
 
+def driving_port(net, cache):
+    """Name of the input port that drives a net through buffers, or None."""
+    path = []
+    port = None
+    while net is not None:
+        name = net.getName()
+        if name in cache:
+            port = cache[name]
+            break
+        path.append(name)
+        ports = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        if ports:
+            port = ports[0]
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            break
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    for name in path:
+        cache[name] = port
+    return port
+
+
 def check_scan(check, block, targets):
     chains = targets["scan_chains"]
     for direction in ("in", "out"):
         count = sum(1 for term in block.getBTerms() if re.fullmatch(rf"scan_{direction}\[\d+\]", term.getName()))
         check.expect(count == chains, f"{count} scan_{direction} ports for {chains} chains")
+
+    # Every flop but those with an asynchronous set or reset is a scan flop,
+    # and every scan flop and clock gate takes its SE from scan_en
+    plain = scan = kept = 0
+    off_enable = unconnected = 0
+    cache = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master.startswith("DFFASR"):
+            kept += 1
+            continue
+        if master.startswith("DFF"):
+            plain += 1
+            continue
+        if not master.startswith(("SDF", "ICG")):
+            continue
+        if master.startswith("SDF"):
+            scan += 1
+            for pin in ("D", "SI", "CLK", "QN"):
+                if inst.findITerm(pin).getNet() is None:
+                    unconnected += 1
+        enable = inst.findITerm("SE").getNet()
+        if enable is None or driving_port(enable, cache) != "scan_en":
+            off_enable += 1
+    check.expect(plain == 0, f"{plain} flops without scan, {scan} scan flops, {kept} with asynchronous reset kept")
+    check.expect(unconnected == 0, f"{unconnected} scan flop pins unconnected")
+    check.expect(off_enable == 0, f"{off_enable} scan flops and clock gates with SE off scan_en")
 
 
 def main():

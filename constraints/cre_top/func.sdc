@@ -63,6 +63,18 @@ set_input_delay {*}$apb_io -min 0 $apb_inputs
 set_output_delay {*}$apb_io -max 4500 $apb_outputs
 set_output_delay {*}$apb_io -min 0 $apb_outputs
 
+# Scan enable
+#
+# scan_en changes only around shift, on the shift clock, and the shift mode
+# times it there. The flow leaves it free in this mode, but gives its paths
+# four core_clk cycles (5 ns, about what the shift mode leaves it after its
+# 4.5 ns port budget), because one cycle cannot carry it from the host ports
+# across the die and through each slice's own tree. Sign-off holds it at 0.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+}
+
 # Resets
 #
 # core_rst_n and apb_rst_n are asserted asynchronously into the reset

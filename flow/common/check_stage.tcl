@@ -32,10 +32,37 @@ foreach line [split $sdc_log "\n"] {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Refuse unconstrained endpoints, unclocked registers and loops. Scan ports
-# are left out until scan flops exist, because before the chains are
-# stitched they drive nothing and are driven by tie-offs.
-set stitched [llength [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]]
+# Refuse unconstrained endpoints, unclocked registers and loops. The scan
+# data ports are left out while every scan flop's SI is still tied to its own
+# QN, because until the chains are stitched scan_in drives nothing and
+# scan_out has no timed driver. scan_en is checked, since it reaches every
+# SE. Repair may have put buffers between QN and SI, so each SI is traced
+# back through them.
+set stitched 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  set driver ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$driver ne $inst} {
+    set stitched 1
+    break
+  }
+}
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks
@@ -44,7 +71,7 @@ set problems {}
 foreach line [split $setup_log "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match "Warning: There are*" $line]} continue
-  if {!$stitched && [string match scan_* $line]} continue
+  if {!$stitched && [regexp {^scan_(in|out)} $line]} continue
   lappend problems $line
 }
 if {[llength $problems]} {
@@ -56,7 +83,7 @@ if {[llength $problems]} {
 # without an output delay as no endpoint at all, so check_setup misses it.
 set untimed {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  if {!$stitched && [string match scan_* [get_full_name $port]]} continue
+  if {!$stitched && [regexp {^scan_(in|out)} [get_full_name $port]]} continue
   if {[get_property $port direction] eq "input"} {
     set ends [find_timing_paths -from $port -unconstrained -group_path_count 1]
   } else {

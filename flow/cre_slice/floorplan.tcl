@@ -68,3 +68,7 @@ set strip_east [ordered_ports {cfg_enable cfg_slot_timeout* scan_en scan_in* sca
 place_pin_row $clock_reset south [expr {$middle - 0.5}] [expr {$middle + 0.5}] M5
 place_pin_row $strip_west south [expr {$middle - 2.0 - 0.2 * [llength $strip_west]}] [expr {$middle - 2.0}] M5
 place_pin_row $strip_east south [expr {$middle + 2.0}] [expr {$middle + 2.0 + 0.2 * [llength $strip_east]}] M5
+
+# Swap in the scan flops here, ahead of the floorplan's timing repair, so
+# that the repair sizes them
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
