@@ -7,6 +7,6 @@ cre_top-place-1,uncommitted,cre_top,place,-0.024,-0.499,-0.006,0,,121294,67978,s
 cre_slice-cts-1,9b3b329,cre_slice,cts,-0.002,-0.002,-0.000,,,,,first tree; skew 276 ps; clock slew 72.8 ps at macro clock pins; 2364 hold buffers
 cre_top-synth-2,0c4f5f9,cre_top,synth,,,,,,5426,36491,COLLECTIVES 8; engine 280195 cells
 cre_top-place-2,0c4f5f9,cre_top,place,0.099,0.000,-0.006,0,,119057,52630,COLLECTIVES 8; ideal clocks; slice views from cre_slice-place-2
-cre_top-place-3,uncommitted,cre_top,place,0.098,0.000,-0.000,0,,119181,54179,fences below the slices; no scan; slice views from cre_slice-place-2; register to register +0.114; 16.8% of routing resources
-cre_slice-place-3,uncommitted,cre_slice,place,0.057,0.000,-0.012,187,,6736,36508,SDFH scan flops with SI on own QN; flop area +25%; 48.6% utilization; overflow in the channels of banks 1 and 2
-cre_top-place-4,uncommitted,cre_top,place,0.070,0.000,0.006,0,,120014,55043,SDFH scan flops on the fences of cre_top-place-3; slice views from cre_slice-place-3; scan_en four cycles in the flow (first try at one cycle: wns -0.347 tns -390.2)
+cre_top-place-3,a236426,cre_top,place,0.098,0.000,-0.000,0,,119181,54179,fences below the slices; no scan; slice views from cre_slice-place-2; register to register +0.114; 16.8% of routing resources
+cre_slice-place-3,a236426,cre_slice,place,0.057,0.000,-0.012,187,,6736,36508,SDFH scan flops with SI on own QN; flop area +25%; 48.6% utilization; overflow in the channels of banks 1 and 2
+cre_top-place-4,a236426,cre_top,place,0.070,0.000,0.006,0,,120014,55043,SDFH scan flops on the fences of cre_top-place-3; slice views from cre_slice-place-3; scan_en four cycles in the flow (first try at one cycle: wns -0.347 tns -390.2)

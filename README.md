@@ -13,8 +13,9 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 ![Placed engine top](runs/cre_top-place.png)
 
 The design is **not signed off**. Both levels are synthesised and placed at
-full size. Clock trees, routing, GDS and the sign-off run at every level are
-the next work, and every open item is listed in `signoff/pending`.
+full size, with every flop swapped for its scan twin. Scan stitching, clock
+trees, routing, GDS and the sign-off run at every level are the next work,
+and every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,11 +31,12 @@ abstract and timing models, so they are estimates.
 | slice cells | planned 25,000, limit 50,000 | 30,463 | cre_slice-place-2, 9b3b329 |
 | top cells at `COLLECTIVES` 8 | planned 15,000, limit 30,000 (1.5 times in logic cells) | 36,491 (34,545 logic) | cre_top-synth-2, 0c4f5f9 |
 | engine cells | planned 215,000 | 280,195 | cre_top-synth-2, 0c4f5f9 |
-| slice placed setup WNS at SS | no worse than -62 ps | +20 ps | cre_slice-place-2, 9b3b329 |
-| top placed setup WNS at SS | no worse than -62 ps | +99 ps | cre_top-place-2, 0c4f5f9 |
-| slice utilization | 53% in the final layout | 46.0% placed, before tree, hold repair and scan | cre_slice-place-2, 9b3b329 |
-| channels between slices | at most 12 um | 8.64 um | cre_top-place-2, 0c4f5f9 |
-| top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-2, 0c4f5f9 |
+| slice placed setup WNS at SS, with scan flops | no worse than -62 ps | +57 ps | cre_slice-place-3, a236426 |
+| top placed setup WNS at SS, with scan flops | no worse than -62 ps | +70 ps | cre_top-place-4, a236426 |
+| slice utilization | 53% in the final layout | 48.6% placed, before tree and hold repair | cre_slice-place-3, a236426 |
+| global-route overflow at placement | 0 | slice 187, top 0 | cre_slice-place-3, cre_top-place-4 |
+| channels between slices | at most 12 um | 8.64 um | cre_top-place-4, a236426 |
+| top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-4, a236426 |
 | SLVT share | at most 28% | 23.8% of slice cells, 17.8% of top cells | cre_slice-place-2, cre_top-synth-2 |
 | mutants caught, slice | 85% and 70% in control logic | 93% and 100% | sign-off `mutants` in CI, d83a1e4 |
 | mutants caught, top | 85% and 70% in control logic | 87% and 90% | sign-off `mutants`, 6ebff9c |
