@@ -38,7 +38,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/fp_add_vectors.hex"
+      "tests/cases/fp_add_vectors.hex",
+      "tests/cases/slice_reference.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -50,7 +51,8 @@
       "+test=drain",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reference"
     ],
     "timescale": "1ns/1ps"
   },

@@ -68,6 +68,7 @@
       "+test=registers",
       "+test=apb_core_reset",
       "+test=resets",
+      "+test=slots",
       "+test=random +seed=1",
       "+test=random +seed=2 +apb_period_ns=9.93"
     ],

@@ -166,6 +166,36 @@ module cre_slice_tb;
   int       cd_accepted_count;
   int       cd_out_count;
 
+  // Reference case: stimulus words, expected frames, descriptors and reports
+  localparam string ReferencePath = "tests/cases/slice_reference.hex";
+  localparam int    ReferenceSize = 16384;
+  localparam logic [7:0] WordConfig = 8'h01;
+  localparam logic [7:0] WordHeader = 8'h02;
+  localparam logic [7:0] WordBeat = 8'h03;
+  localparam logic [7:0] WordDescriptor = 8'h04;
+  localparam logic [7:0] WordTxReady = 8'h05;
+  localparam logic [7:0] WordWait = 8'h06;
+  localparam logic [7:0] WordFrame = 8'h10;
+  localparam logic [7:0] WordFrameBeat = 8'h11;
+  localparam logic [7:0] WordReport = 8'h20;
+  localparam logic [7:0] WordEnd = 8'hFF;
+
+  logic [191:0] reference_words[ReferenceSize];
+  bit           reference_active;
+  int           reference_next;
+  int           reference_last;
+  int           reference_idle;
+  int           reference_gap;
+  bit           reference_waiting;
+  logic [63:0]  reference_header;
+  int           reference_frame_base;
+  int           reference_frames;
+  int           reference_frame;
+  int           reference_beat;
+  logic [63:0]  reference_descriptors[$];
+  int           reference_reports[logic [31:0]];
+  int           reference_reports_left;
+
   // Previous edge, for the valid/ready rules
   bit           last_tx_held;
   logic [127:0] last_tx_data;
@@ -389,52 +419,61 @@ module cre_slice_tb;
       end
 
       // Transfers, in the order of the slice's own events
-      if (rpt_valid) begin
-        if (trace)
-          $display("[%0d] report %s%s", cycle, report_text(rpt_data),
-                   (rpt_data[19:16] == KindNoSlot && traffic_active) ? {model.state_text(), traffic.state_text()} : "");
-        model.report_seen(rpt_data);
-        if (traffic_active)
-          traffic.report_seen(rpt_data);
+      if (reference_active) begin
+        if (rpt_valid)
+          reference_report(rpt_data);
+        if (tx_taken)
+          reference_tx_beat(tx_data, tx_sop, tx_eop, tx_header);
+        if (cd_out_taken)
+          reference_descriptor_out(cd_out_data);
+      end else begin
+        if (rpt_valid) begin
+          if (trace)
+            $display("[%0d] report %s%s", cycle, report_text(rpt_data),
+                     (rpt_data[19:16] == KindNoSlot && traffic_active) ? {model.state_text(), traffic.state_text()} : "");
+          model.report_seen(rpt_data);
+          if (traffic_active)
+            traffic.report_seen(rpt_data);
+        end
+        if (tx_taken) begin
+          model.tx_beat(tx_data, tx_sop, tx_eop, tx_header);
+          tx_frame_beats = tx_eop ? 0 : tx_frame_beats + 1;
+          if (tx_eop && traffic_active)
+            traffic.frame_ended();
+        end
+        if (rx_taken) begin
+          model.rx_beat(rx_current);
+          if (traffic_active)
+            traffic.beat_taken(rx_current);
+          rx_accepted++;
+          rx_accept_cycles.push_back(cycle);
+          if (release_accept_cycle < 0)
+            release_accept_cycle = cycle;
+        end
+        if (cd_taken) begin
+          if (trace)
+            $display("[%0d] cd_in %016h", cycle, cd_in_data);
+          model.cd_accepted(cd_in_data);
+          cd_accepted_count++;
+          if (int'(cycle - cd_presented_at) > cd_wait_max)
+            cd_wait_max = int'(cycle - cd_presented_at);
+          cd_accept_cycles.push_back(cycle);
+        end
+        if (cd_out_taken) begin
+          if (trace)
+            $display("[%0d] cd_out %016h", cycle, cd_out_data);
+          model.cd_out_seen(cd_out_data);
+          cd_out_count++;
+          if (cd_accept_cycles.size() != 0 && int'(cycle - cd_accept_cycles[0]) > cd_through_max)
+            cd_through_max = int'(cycle - cd_accept_cycles.pop_front());
+          else if (cd_accept_cycles.size() != 0)
+            void'(cd_accept_cycles.pop_front());
+          if (traffic_active)
+            traffic.cd_seen(cd_out_data);
+        end
+        model.tx_stall_tick(tx_valid, tx_ready);
+        model.tick();
       end
-      if (tx_taken) begin
-        model.tx_beat(tx_data, tx_sop, tx_eop, tx_header);
-        tx_frame_beats = tx_eop ? 0 : tx_frame_beats + 1;
-        if (tx_eop && traffic_active)
-          traffic.frame_ended();
-      end
-      if (rx_taken) begin
-        model.rx_beat(rx_current);
-        if (traffic_active)
-          traffic.beat_taken(rx_current);
-        rx_accepted++;
-        rx_accept_cycles.push_back(cycle);
-        if (release_accept_cycle < 0)
-          release_accept_cycle = cycle;
-      end
-      if (cd_taken) begin
-        if (trace)
-          $display("[%0d] cd_in %016h", cycle, cd_in_data);
-        model.cd_accepted(cd_in_data);
-        cd_accepted_count++;
-        if (int'(cycle - cd_presented_at) > cd_wait_max)
-          cd_wait_max = int'(cycle - cd_presented_at);
-        cd_accept_cycles.push_back(cycle);
-      end
-      if (cd_out_taken) begin
-        if (trace)
-          $display("[%0d] cd_out %016h", cycle, cd_out_data);
-        model.cd_out_seen(cd_out_data);
-        cd_out_count++;
-        if (cd_accept_cycles.size() != 0 && int'(cycle - cd_accept_cycles[0]) > cd_through_max)
-          cd_through_max = int'(cycle - cd_accept_cycles.pop_front());
-        else if (cd_accept_cycles.size() != 0)
-          void'(cd_accept_cycles.pop_front());
-        if (traffic_active)
-          traffic.cd_seen(cd_out_data);
-      end
-      model.tx_stall_tick(tx_valid, tx_ready);
-      model.tick();
 
       last_tx_held = tx_valid && !tx_ready;
       last_tx_data = tx_data;
@@ -470,6 +509,8 @@ module cre_slice_tb;
       cd_in_data <= random.next();
     end else begin
       rst_n <= 1'b1;
+      if (reference_active && started)
+        reference_step(rx_taken, cd_taken);
 
       // Receive: keep an offered beat until it is taken
       if (rx_taken || !rst_n)
@@ -911,6 +952,8 @@ module cre_slice_tb;
     int frames_before;
     int failures;
     int gap;
+    int opens;
+    int noslots;
     logic [63:0] victim;
 
     apply_reset(4, 8192);
@@ -1091,6 +1134,47 @@ module cre_slice_tb;
       commit_schedule();
       wait_quiet(3000, "failed slot reused");
     end
+
+    // A chunk whose slot timed out never drains, so it stays in the window. A late
+    // peer contribution takes its freed slot again, the local node opens the next
+    // seven chunks, and a peer contribution for the chunk after them finds no slot.
+    phase("late peer retakes a timed-out slot, the next chunk finds no slot");
+    set_timeout(1500);
+    timeouts = model.report_counts[KindTimeout];
+    opens = model.report_counts[KindOpen];
+    noslots = model.report_counts[KindNoSlot];
+    for (int i = 0; i < 9; i++)
+      peer[i] = make_header(16'h3200, 16'(i), (i == 0) ? 8'd2 : 8'd1, i % 2);
+    send_descriptor(descriptor_for(peer[0]));
+    wait_report(KindTimeout, 1600, "chunk 0 without contributions", timeouts);
+    wait_cycles(4);
+    plan_contribution(2'd0, peer[0], cycle + 2, 1);
+    commit_schedule();
+    wait_rx_drained(200, "late peer");
+    wait_cycles(12);
+    if (model.report_counts[KindOpen] - opens != 1)
+      fail("the late peer contribution did not open a slot");
+    for (int i = 1; i < 8; i++)
+      send_descriptor(descriptor_for(peer[i]));
+    wait_cd_drained(100, "descriptors of chunks 1 to 7");
+    wait_cycles(8);
+    if (model.free_slots() != 0 || model.cd_waiting)
+      fail($sformatf("expected all eight slots taken:%s", model.state_text()));
+    plan_contribution(2'd1, peer[8], cycle + 2, 1);
+    commit_schedule();
+    wait_rx_drained(200, "chunk 8");
+    wait_cycles(20);
+    if (model.report_counts[KindNoSlot] - noslots != 1)
+      fail($sformatf("%0d no-slot reports for chunk 8, expected one", model.report_counts[KindNoSlot] - noslots));
+
+    // Complete chunks 1 to 7; the late contribution's slot times out in turn
+    base = cycle + 2;
+    for (int i = 1; i < 8; i++)
+      plan_contribution(2'(i % 4), peer[i], base + 64 * (i - 1), 1);
+    commit_schedule();
+    wait_quiet(4000, "window after the late peer");
+    if (model.report_counts[KindTimeout] - timeouts != 2)
+      fail($sformatf("%0d timeout reports, expected 2", model.report_counts[KindTimeout] - timeouts));
   endtask
 
   // -----------------------------------------------------------------------
@@ -1141,6 +1225,15 @@ module cre_slice_tb;
     commit_schedule();
     wait_quiet(2000, "bad headers");
 
+    // The same failed checks on chunks that have no slot
+    header = make_header(collective, 16'd27, 8'd1, 1);
+    base = cycle + 2;
+    plan_contribution(2'd0, header ^ (64'd1 << 58), base, 1);
+    plan_contribution(2'd1, fresh_crc({header[63:40], 8'd0, header[31:0]}), base + 64, 1);
+    plan_contribution(2'd2, fresh_crc(header | (64'd1 << 52)), base + 128, 1);
+    commit_schedule();
+    wait_quiet(2000, "bad headers without a slot");
+
     // Headers that disagree with their slot
     phase("format and count disagree with the slot");
     header = make_header(collective, 16'd1, 8'd2, 0);
@@ -1153,6 +1246,22 @@ module cre_slice_tb;
     plan_contribution(2'd3, header, base + 129, 2);
     commit_schedule();
     wait_quiet(2000, "disagreeing headers");
+
+    // A descriptor and the first beat of a new chunk reach the slice a few cycles
+    // apart. Taken on the same edge, their order rests on the lookup cycle, which
+    // the ports do not show, so that case is left out.
+    phase("descriptor and contribution of a new chunk meet");
+    for (int offset = -3; offset <= 3; offset++) begin
+      if (offset == 0)
+        continue;
+      header = make_header(collective, 16'(20 + offset + 3), 8'd2, offset % 2 != 0);
+      base = cycle + 8;
+      plan_contribution(2'd0, header, base, 1);
+      plan_contribution(2'd1, header, base + 70, 1);
+      send_descriptor(descriptor_for(header), base + offset);
+      commit_schedule();
+      wait_quiet(2000, "descriptor meets contribution");
+    end
 
     // Beats on an idle flow
     phase("beats on an idle flow");
@@ -1334,6 +1443,46 @@ module cre_slice_tb;
     phase($sformatf("rx held by the report queue for %0d cycles", held_cycles));
   endtask
 
+  // With a slot timeout of two cycles a slot times out while the write of its
+  // only beat is still on its way, and it is not free until that write lands.
+  // A header for its key in that time is an excess drop. One flow opens chunks
+  // on consecutive cycles, each cutting the one before, so the last lands in
+  // each slot of the allocation order in turn.
+  task automatic timed_out_lookups();
+    logic [63:0] header[8];
+    longint base;
+    int excess;
+    int early_writes;
+
+    set_timeout(2);
+    early_writes = 0;
+    for (int i = 0; i < 7; i++)
+      early_writes += model.latency_counts[i];
+    for (int opened = 1; opened <= 8; opened++) begin
+      phase($sformatf("header meets timed-out slot %0d before its write lands", allocation_order[opened - 1]));
+      excess = model.report_counts[KindExcess];
+      base = cycle + 2;
+      for (int i = 0; i < opened; i++) begin
+        header[i] = make_header(16'h4A00 + 16'(opened), 16'(i), 8'd2, i % 2);
+        plan_beat(beat_of(2'd0, random_line(random, header[i][40], 1), 1, 0, header[i]), base + i);
+      end
+
+      // The timeout falls at most six cycles after the last beat, and its write
+      // lands eight cycles after it
+      plan_beat(beat_of(2'd1, random_line(random, 0, 1), 1, 0, header[opened - 1]), base + opened + 5);
+      plan_beat(beat_of(2'd1, random_line(random, 0, 1), 0, 1, 64'd0), base + opened + 40);
+      plan_beat(beat_of(2'd0, random_line(random, 0, 1), 0, 1, 64'd0), base + opened + 41);
+      commit_schedule();
+      wait_quiet(500, "timed-out lookup");
+      if (model.report_counts[KindExcess] - excess != 1)
+        fail($sformatf("%0d excess reports for the header, expected one", model.report_counts[KindExcess] - excess));
+    end
+    for (int i = 0; i < 7; i++)
+      early_writes -= model.latency_counts[i];
+    if (early_writes != 0)
+      fail($sformatf("%0d staging writes came sooner than 7 cycles, so the case tests nothing", -early_writes));
+  endtask
+
   task automatic test_framing();
     logic [63:0] header;
     logic [63:0] other;
@@ -1360,6 +1509,8 @@ module cre_slice_tb;
     wait_quiet(2000, "reused slot");
     if (model.report_counts[KindClosed] != 1 || model.frames_done != frames + 1)
       fail("resumed flow: expected one closed report and the new chunk drained");
+
+    timed_out_lookups();
 
     // The other cases, starting in each slot in turn. The later cases in the
     // allocation order leave one or two slots free, so no case opens a second
@@ -1707,6 +1858,227 @@ module cre_slice_tb;
   endtask
 
   // -----------------------------------------------------------------------
+  // Reference case from the Python model
+  // -----------------------------------------------------------------------
+
+  function automatic logic [7:0] word_type(logic [191:0] word);
+    return word[191:184];
+  endfunction
+
+  // Apply the stimulus words in order. A beat or descriptor is held until it
+  // is taken, then the port idles for the word's gap.
+  function automatic void reference_step(bit rx_taken, bit cd_taken);
+    logic [191:0] word;
+    rx_item_t item;
+
+    if (reference_waiting && (rx_taken || cd_taken)) begin
+      reference_waiting = 0;
+      reference_idle = reference_gap;
+    end
+    while (!reference_waiting) begin
+      if (reference_idle > 0) begin
+        reference_idle--;
+        return;
+      end
+      if (reference_next > reference_last)
+        return;
+      word = reference_words[reference_next++];
+      reference_gap = int'(word[175:160]);
+      case (word_type(word))
+        WordHeader:
+          reference_header = word[63:0];
+        WordBeat: begin
+          item.beat.data = word[127:0];
+          item.beat.flow = word[129:128];
+          item.beat.sop = word[130];
+          item.beat.eop = word[131];
+          item.beat.header = reference_header;
+          item.not_before = 0;
+          rx_queue.push_back(item);
+          reference_waiting = 1;
+        end
+        WordDescriptor: begin
+          send_descriptor(word[63:0]);
+          reference_waiting = 1;
+        end
+        WordTxReady: begin
+          tx_ready_percent = word[128] ? 100 : 0;
+          reference_idle = reference_gap + 1;
+        end
+        WordWait:
+          reference_idle = reference_gap;
+        default: begin
+          fail($sformatf("reference word %0d has type %02h among the stimulus", reference_next - 1, word_type(word)));
+          reference_next = reference_last + 1;
+        end
+      endcase
+    end
+  endfunction
+
+  // Frames in drain order, every beat with its frame's header
+  function automatic void reference_tx_beat(logic [127:0] data, bit sop, bit eop, logic [63:0] header);
+    logic [191:0] frame_word;
+    logic [191:0] beat_word;
+
+    if (reference_frame >= reference_frames) begin
+      fail($sformatf("tx beat after the %0d expected frames (header %016h)", reference_frames, header));
+      return;
+    end
+    frame_word = reference_words[reference_frame_base + 65 * reference_frame];
+    beat_word = reference_words[reference_frame_base + 65 * reference_frame + 1 + reference_beat];
+    if (header !== frame_word[63:0])
+      fail($sformatf("frame %0d beat %0d: tx_header %016h, expected %016h", reference_frame, reference_beat,
+                     header, frame_word[63:0]));
+    if (sop !== (reference_beat == 0) || eop !== (reference_beat == 63))
+      fail($sformatf("frame %0d beat %0d: tx_sop %0b tx_eop %0b", reference_frame, reference_beat, sop, eop));
+    if (data !== beat_word[127:0])
+      fail($sformatf("frame %0d beat %0d: tx_data %032h, expected %032h", reference_frame, reference_beat,
+                     data, beat_word[127:0]));
+    reference_beat++;
+    if (reference_beat == BeatsPerChunk) begin
+      reference_beat = 0;
+      reference_frame++;
+    end
+  endfunction
+
+  function automatic void reference_descriptor_out(logic [63:0] descriptor);
+    if (reference_descriptors.size() == 0) begin
+      fail($sformatf("unexpected descriptor %016h on cd_out", descriptor));
+      return;
+    end
+    if (descriptor !== reference_descriptors[0])
+      fail($sformatf("cd_out %016h, expected %016h", descriptor, reference_descriptors[0]));
+    void'(reference_descriptors.pop_front());
+    cd_out_count++;
+  endfunction
+
+  // Reports in any order, each expected one taken once
+  function automatic void reference_report(logic [31:0] report);
+    model.reports_seen++;
+    model.report_counts[report[19:16]]++;
+    if (!reference_reports.exists(report) || reference_reports[report] == 0) begin
+      fail($sformatf("unexpected report %s (%08h)", report_text(report), report));
+      return;
+    end
+    reference_reports[report]--;
+    reference_reports_left--;
+  endfunction
+
+  // Read the file and lay out what it expects
+  function automatic int read_reference();
+    logic [191:0] first;
+    logic [191:0] word;
+    int stimulus;
+    int reports;
+    int total;
+
+    $readmemh(ReferencePath, reference_words);
+    first = reference_words[0];
+    if (word_type(first) !== WordConfig) begin
+      fail($sformatf("%s does not start with a config word", ReferencePath));
+      return -1;
+    end
+    stimulus = int'(first[31:16]);
+    reference_frames = int'(first[47:32]);
+    reports = int'(first[63:48]);
+    total = int'(first[95:64]);
+    if (total > ReferenceSize || total != 2 + stimulus + 65 * reference_frames + reports
+        || word_type(reference_words[total - 1]) !== WordEnd) begin
+      fail($sformatf("%s: %0d words do not fit %0d stimulus words, %0d frames and %0d reports",
+                     ReferencePath, total, stimulus, reference_frames, reports));
+      return -1;
+    end
+    reference_next = 1;
+    reference_last = stimulus;
+    reference_frame_base = 1 + stimulus;
+
+    // Descriptors leave cd_out in the order they were given
+    reference_descriptors.delete();
+    for (int i = 1; i <= stimulus; i++)
+      if (word_type(reference_words[i]) == WordDescriptor)
+        reference_descriptors.push_back(reference_words[i][63:0]);
+
+    for (int f = 0; f < reference_frames; f++) begin
+      word = reference_words[reference_frame_base + 65 * f];
+      if (word_type(word) !== WordFrame)
+        fail($sformatf("%s: frame %0d has no frame word", ReferencePath, f));
+      for (int k = 0; k < BeatsPerChunk; k++) begin
+        word = reference_words[reference_frame_base + 65 * f + 1 + k];
+        if (word_type(word) !== WordFrameBeat || int'(word[133:128]) != k)
+          fail($sformatf("%s: frame %0d beat %0d is out of place", ReferencePath, f, k));
+      end
+    end
+
+    reference_reports.delete();
+    for (int i = 0; i < reports; i++) begin
+      word = reference_words[reference_frame_base + 65 * reference_frames + i];
+      if (word_type(word) !== WordReport)
+        fail($sformatf("%s: report %0d is out of place", ReferencePath, i));
+      if (reference_reports.exists(word[31:0]))
+        reference_reports[word[31:0]]++;
+      else
+        reference_reports[word[31:0]] = 1;
+    end
+    reference_reports_left = reports;
+    return int'(first[15:0]);
+  endfunction
+
+  function automatic bit reference_outputs_left();
+    return reference_frame < reference_frames || reference_descriptors.size() != 0 || reference_reports_left != 0;
+  endfunction
+
+  task automatic test_reference();
+    int timeout;
+    int shown;
+    longint start;
+
+    timeout = read_reference();
+    if (timeout <= 0)
+      return;
+    phase($sformatf("%s: %0d stimulus words, %0d frames, %0d descriptors, %0d reports, slot timeout %0d",
+                    ReferencePath, reference_last, reference_frames, reference_descriptors.size(),
+                    reference_reports_left, timeout));
+    apply_reset(4, timeout);
+
+    // Compare against the file only; the bench's own model stays idle
+    cre_stage_probe_pkg::active = 0;
+    reference_header = '0;
+    reference_idle = 0;
+    reference_waiting = 0;
+    reference_frame = 0;
+    reference_beat = 0;
+    reference_active = 1;
+
+    shown = 0;
+    while (reference_next <= reference_last || reference_waiting || reference_idle > 0) begin
+      @(posedge core_clk);
+      if (reference_next - shown >= 1000) begin
+        shown = reference_next;
+        phase($sformatf("%0d stimulus words applied, %0d frames, %0d reports left", reference_next - 1,
+                        reference_frame, reference_reports_left));
+      end
+    end
+    phase("stimulus applied");
+
+    // Wait for what is still due, then watch for anything extra
+    start = cycle;
+    while (reference_outputs_left() && cycle - start < 20000)
+      @(posedge core_clk);
+    wait_cycles(500);
+    if (reference_frame != reference_frames || reference_beat != 0)
+      fail($sformatf("%0d of %0d frames drained", reference_frame, reference_frames));
+    if (reference_descriptors.size() != 0)
+      fail($sformatf("%0d descriptors never left cd_out, next %016h", reference_descriptors.size(),
+                     reference_descriptors[0]));
+    foreach (reference_reports[report])
+      if (reference_reports[report] != 0)
+        fail($sformatf("missing report %s, %0d times", report_text(report), reference_reports[report]));
+    reference_active = 0;
+    phase($sformatf("%0d frames, %0d descriptors and %0d reports seen", reference_frame, cd_out_count,
+                    model.reports_seen));
+  endtask
+
+  // -----------------------------------------------------------------------
   // Run
   // -----------------------------------------------------------------------
 
@@ -1742,6 +2114,7 @@ module cre_slice_tb;
     cd_out_count = 0;
     last_tx_held = 0;
     last_cd_held = 0;
+    reference_active = 0;
     watchdog_cycles = 400000;
 
     rst_n = 1'b0;
@@ -1762,15 +2135,16 @@ module cre_slice_tb;
 
     phase($sformatf("start, period %.3f ns, seed %0d", period_ns, seed));
     case (test_name)
-      "workload": test_workload();
-      "spacing":  test_spacing();
-      "window":   test_window();
-      "arith":    test_arith();
-      "framing":  test_framing();
-      "drain":    test_drain();
-      "reset":    test_reset();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "spacing":   test_spacing();
+      "window":    test_window();
+      "arith":     test_arith();
+      "framing":   test_framing();
+      "drain":     test_drain();
+      "reset":     test_reset();
+      "random":    test_random();
+      "reference": test_reference();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Verdict
@@ -1778,9 +2152,10 @@ module cre_slice_tb;
                     model.report_counts[0], model.report_counts[1], model.report_counts[2], model.report_counts[3],
                     model.report_counts[4], model.report_counts[5], model.report_counts[8], model.report_counts[9],
                     model.report_counts[10], model.report_counts[11], model.report_counts[12]));
-    phase($sformatf("%0d beats taken, %0d chunks drained, %0d reports, %0d staging writes, worst latency %0d",
-                    model.beats_accepted, model.frames_done, model.reports_seen, model.writes_matched,
-                    model.max_latency));
+    if (test_name != "reference")
+      phase($sformatf("%0d beats taken, %0d chunks drained, %0d reports, %0d staging writes, worst latency %0d",
+                      model.beats_accepted, model.frames_done, model.reports_seen, model.writes_matched,
+                      model.max_latency));
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin

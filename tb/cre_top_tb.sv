@@ -1100,15 +1100,16 @@ module cre_top_tb;
       wait_quiet(20000, "mismatched descriptor");
     end
 
-    // Complete chunks wait longer than the slot timeout behind a stalled drain, without timing out
-    phase("registers: complete chunks behind a stalled drain on every rail");
+    // Complete chunks in every slot wait longer than the slot timeout behind a stalled drain,
+    // without timing out
+    phase("registers: complete chunks in every slot behind a stalled drain on every rail");
     begin
       collective stalled;
       longint first_offer;
       bit waiting;
       for (int r = 0; r < 8; r++)
         rails[r].tx_hold = 1;
-      stalled = make_collective(16, 1, 1'b1);
+      stalled = make_collective(64, 1, 1'b1);
       stalled.expected = OutcomeEnded;
       stalled.failed_mask = 8'hFF;
       host.post(stalled);
@@ -1117,7 +1118,7 @@ module cre_top_tb;
         @(posedge core_clk);
         waiting = 0;
         for (int r = 0; r < 8; r++)
-          if (rails[r].complete_order.size() < 2 || rails[r].offered_since < 0)
+          if (rails[r].complete_order.size() < 8 || rails[r].offered_since < 0)
             waiting = 1;
       end
       first_offer = rails[0].offered_since;
@@ -1191,6 +1192,26 @@ module cre_top_tb;
     wait_quiet(5000, "all entries taken");
     core_wait(20);
     check_status_entries(0, "all entries free");
+
+    // With the earlier entries held by their records, each entry in turn takes the
+    // collective that drains last on every rail, so no later take or done touches the
+    // tracker before it ends
+    phase("registers: each entry holds the last collective to drain");
+    for (int taken = 1; taken <= collectives_param; taken++) begin
+      host.cpl_hold = 1;
+      items.delete();
+      for (int i = 0; i < taken; i++) begin
+        items.push_back(make_collective(8, 1, 1'(i % 2)));
+        host.post(items[i]);
+      end
+      foreach (items[i])
+        wait_accepted(items[i], 20000);
+      while (!rails_idle())
+        @(posedge core_clk);
+      core_wait(100);
+      host.cpl_hold = 0;
+      wait_quiet(2000, "last collective of each entry");
+    end
 
     // Disable in mid-traffic: nothing is taken until the engine is enabled again
     phase("registers: CTRL.enable cleared in mid-traffic");
@@ -1675,6 +1696,153 @@ module cre_top_tb;
   endtask
 
   // -----------------------------------------------------------------------
+  // Run: every slot of every rail
+  // -----------------------------------------------------------------------
+
+  // Nothing left to send, apart from contributions held back for later
+  function automatic bit rails_sent();
+    for (int r = 0; r < 8; r++) begin
+      foreach (rails[r].pending[i])
+        if (rails[r].pending[i].not_before <= cycle)
+          return 0;
+      foreach (rails[r].flows[f])
+        if (rails[r].flows[f] != null)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_rails_sent(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!rails_sent()) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        check_failed($sformatf("%s: contributions still unsent after %0d cycles", what, limit));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
+  // Descriptors of a collective whose contributions wait take the first held slots
+  // of the allocation order on every rail. One-beat contributions for those chunks
+  // must do no harm.
+  task automatic hold_slots(int held, output collective holder);
+    holder = null;
+    if (held == 0)
+      return;
+    holder = make_collective(8 * held, 2, 1'($urandom));
+    holder.start_after = cycle + 100000;
+    host.post(holder);
+    wait_accepted(holder, 2000);
+    core_wait(8 * held + 40);
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_single_beats_of(holder);
+    wait_rails_sent(200, "one-beat contributions");
+  endtask
+
+  task automatic release_slots(collective holder);
+    if (holder != null)
+      for (int r = 0; r < 8; r++)
+        rails[r].release_contributions(holder);
+    wait_quiet(20000, "held slots");
+  endtask
+
+  // Peers send a one-contribution chunk on every rail before its collective is
+  // posted. Its descriptor joins while the beats stream in, or once the chunk is
+  // whole, and a slot must not complete before that. A contribution that streams
+  // in pauses, so a slot that completed at the join would drain unwritten lines.
+  task automatic peers_ahead_round(int held, bit late);
+    collective holder;
+    collective target;
+    string join_point;
+
+    set_rails(4, 0, 4, 100, 100);
+    hold_slots(held, holder);
+    target = make_collective(8, 1, late);
+    join_point = late ? "after the chunk" : "mid-stream";
+    phase($sformatf("slots: peers ahead of %s on every rail, behind %0d held slots, descriptor %s", target.name(),
+                    held, join_point));
+    for (int r = 0; r < 8; r++) begin
+      rails[r].open_ahead(target, 48, late ? 0 : 60);
+
+      // The chunk opens its slot before the collective has an entry
+      rails[r].expect_unmatched++;
+    end
+    if (late) begin
+      wait_rails_sent(200, "chunks ahead");
+      core_wait(40);
+    end else begin
+      core_wait(24);
+    end
+    host.post(target);
+    wait_recorded(target, 3000);
+    release_slots(holder);
+  endtask
+
+  // A contribution cut by a resend of its chunk on the same flow fails its slot, and
+  // the resend finds the slot failing while the cut beats are still being written
+  task automatic cut_round(int held);
+    collective holder;
+    collective target;
+
+    set_rails(4, 0, 1, 100, 100);
+    hold_slots(held, holder);
+    target = make_collective(8, 2, 1'(held % 2));
+    target.fault = FaultCut;
+
+    // The entry ends at the first failed report, so later rails may miss the record
+    target.expected = OutcomeEnded;
+    target.failed_mask = 8'hFF;
+    phase($sformatf("slots: %s cut and resent on every rail, behind %0d held slots", target.name(), held));
+    host.post(target);
+    wait_recorded(target, 3000);
+    release_slots(holder);
+  endtask
+
+  // Four slots of every rail time out on consecutive cycles while a beat is dropped
+  // on every cycle, so each report queue takes two events a cycle for a while
+  task automatic fill_report_queues();
+    reg_write(AddrSlotTimeout, 32'd600);
+    set_rails(4, 0, 4, 100, 100);
+    phase("slots: four timeouts together under a burst of drops on every rail");
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 4; c++)
+        rails[r].inject_stray_contribution(16'hFFE0, 16'(c));
+    wait_rails_sent(2000, "stray contributions");
+    core_wait(slot_timeout - 40);
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_burst(120);
+    wait_quiet(2000, "report queues");
+    core_wait(100);
+  endtask
+
+  task automatic run_slots();
+    power_up(8000, 30000);
+    for (int held = 0; held < 8; held++) begin
+      peers_ahead_round(held, 0);
+      peers_ahead_round(held, 1);
+      cut_round(held);
+    end
+
+    // Chunks completed by their descriptor, at every position of the drain queue
+    for (int i = 0; i < 8; i++)
+      peers_ahead_round(0, 1);
+    check_counters("peers ahead");
+
+    // Bad headers on every rail
+    phase("slots: a bad header on every rail");
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_bad_header(16'hFFD0);
+    wait_quiet(2000, "bad headers");
+    check_counters("bad headers");
+    fill_report_queues();
+    check_counters("report queues");
+    check_status_entries(0, "slots STATUS");
+  endtask
+
+  // -----------------------------------------------------------------------
   // Run selection and watchdog
   // -----------------------------------------------------------------------
 
@@ -1700,6 +1868,7 @@ module cre_top_tb;
       "registers":      run_registers();
       "apb_core_reset": run_apb_core_reset();
       "resets":         run_resets();
+      "slots":          run_slots();
       "random":         run_random();
       default:          check_failed($sformatf("unknown test %s", test_name));
     endcase

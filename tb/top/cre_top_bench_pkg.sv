@@ -20,7 +20,8 @@ package cre_top_bench_pkg;
     FaultStall,
     FaultMute,
     FaultPause,
-    FaultMismatch
+    FaultMismatch,
+    FaultCut
   } fault_e;
 
   // Element value styles of a chunk
@@ -28,7 +29,8 @@ package cre_top_bench_pkg;
     StyleModerate,
     StyleTiny,
     StyleWide,
-    StyleCancel
+    StyleCancel,
+    StyleHard
   } style_e;
 
   // Bench-wide state
@@ -84,6 +86,47 @@ package cre_top_bench_pkg;
     return {sign, 5'(exponent), 10'($urandom_range(1023))};
   endfunction
 
+  // An addend that stresses the adder against the partial sum of its line:
+  // near cancellation, ties, distant exponents, subnormals or the top of the range
+  function automatic logic [15:0] hard_addend(logic [15:0] partial, bit bf16);
+    int fbits;
+    int top;
+    int exponent;
+    int distance;
+    real unit;
+    logic sign;
+    fbits = fraction_bits(bf16);
+    top = exponent_max(bf16);
+    sign = 1'($urandom_range(1));
+    exponent = exponent_of(partial, bf16);
+
+    // Start afresh on an unwritten line, a zero, an infinity or a NaN
+    if (partial[14:0] == 0 || exponent == top)
+      return {sign, 15'((longint'($urandom_range(top - 1)) << fbits) | longint'($urandom_range((1 << fbits) - 1)))};
+    case ($urandom_range(4))
+      0: return {!partial[15], 15'(int'(partial[14:0]) + int'($urandom_range(6)) - 3)};
+      1: begin
+        unit = 2.0 ** ((exponent == 0 ? 1 : exponent) - exponent_bias(bf16) - fbits - 1);
+        return from_real((sign ? -1.0 : 1.0) * real'(2 * $urandom_range(40) + 1) * unit, bf16);
+      end
+      2: begin
+        distance = $urandom_range(fbits + 6);
+        exponent = (exponent > distance) ? exponent - distance : 0;
+        return {sign, 15'((longint'(exponent) << fbits) | longint'($urandom_range((1 << fbits) - 1)))};
+      end
+      3: return {sign, 15'($urandom_range((2 << fbits) - 1))};
+      default: return {sign, 15'((longint'(top - 1 - $urandom_range(2)) << fbits)
+                                 | longint'($urandom_range((1 << fbits) - 1)))};
+    endcase
+  endfunction
+
+  function automatic logic [127:0] hard_beat(logic [127:0] partial, bit bf16);
+    logic [127:0] beat;
+    for (int lane = 0; lane < 8; lane++)
+      beat[16*lane +: 16] = hard_addend(partial[16*lane +: 16], bf16);
+    return beat;
+  endfunction
+
   function automatic logic [127:0] random_beat(bit bf16, style_e style);
     logic [127:0] beat;
     for (int lane = 0; lane < 8; lane++)
@@ -97,8 +140,8 @@ package cre_top_bench_pkg;
 
   function automatic style_e random_style();
     int pick;
-    pick = $urandom_range(9);
-    return pick < 4 ? StyleModerate : pick < 6 ? StyleTiny : pick == 6 ? StyleWide : StyleCancel;
+    pick = $urandom_range(11);
+    return pick < 4 ? StyleModerate : pick < 6 ? StyleTiny : pick == 6 ? StyleWide : pick < 10 ? StyleCancel : StyleHard;
   endfunction
 
   typedef class chunk_model;
@@ -133,6 +176,7 @@ package cre_top_bench_pkg;
     logic [7:0] mute_rails;
     int delay_rail;
     int delay_cycles;
+    longint start_after;
     int hold_from;
 
     // Time of the event that a fault's record follows
@@ -228,6 +272,7 @@ package cre_top_bench_pkg;
     int whole_done;
     bit will_drain;
     bit early;
+    int local_left;
     bit descriptor_seen;
     bit hold;
     longint created;
@@ -272,6 +317,14 @@ package cre_top_bench_pkg;
     int pause_at;
     longint resume_at;
 
+    // Cut without rx_eop, by the next contribution on its flow
+    bit cut;
+
+    // A short stop that keeps the contribution whole
+    int gap_at;
+    int gap_cycles;
+    longint gap_until;
+
     function new(chunk_model chunk, logic [63:0] header, bit bf16, int beats, bit sop, bit summed);
       this.chunk = chunk;
       this.header = header;
@@ -281,6 +334,7 @@ package cre_top_bench_pkg;
       this.summed = summed;
       style = StyleModerate;
       pause_at = -1;
+      gap_at = -1;
     endfunction
   endclass
 
@@ -513,11 +567,54 @@ package cre_top_bench_pkg;
         chunk.whole_expected = entry.owner.contributions;
         chunk.will_drain = 1;
         chunk.early = 1;
+        chunk.local_left = 1;
         chunks[key] = chunk;
         live_chunks++;
         early_chunks++;
         queue_contributions(chunk, entry.owner.contributions - 1);
       end
+    endfunction
+
+    // Peers send every contribution of this rail's chunks of a collective that is
+    // not posted yet, each one stopping for gap_cycles before beat gap_at
+    function void open_ahead(collective item, int gap_at, int gap_cycles);
+      chunk_model chunk;
+      logic [31:0] key;
+      for (int i = index; i < item.length; i += 8) begin
+        key = {16'(i), item.id};
+        chunk = new(item, i, key, item.contributions, item.bf16);
+        chunk.whole_expected = item.contributions;
+        chunk.will_drain = 1;
+        chunk.early = 1;
+        chunk.local_left = 0;
+        chunks[key] = chunk;
+        live_chunks++;
+        early_chunks++;
+        queue_contributions(chunk, item.contributions);
+        foreach (pending[p])
+          if (pending[p].chunk == chunk) begin
+            pending[p].gap_at = gap_at;
+            pending[p].gap_cycles = gap_cycles;
+          end
+      end
+    endfunction
+
+    // A one-beat contribution with the header of each of this rail's chunks of a
+    // collective, dropped without harm to their slots
+    function void inject_single_beats_of(collective item);
+      contribution stray;
+      for (int i = index; i < item.length; i += 8) begin
+        stray = new(null, make_header(item.id, 16'(i), 8'(item.contributions), item.bf16), 1'b0, 1, 1'b1, 1'b0);
+        pending.push_front(stray);
+        expect_drops++;
+      end
+    endfunction
+
+    // Let the local contributions of a collective that waited go now
+    function void release_contributions(collective item);
+      foreach (pending[p])
+        if (pending[p].chunk != null && pending[p].chunk.owner == item)
+          pending[p].not_before = cycle;
     endfunction
 
     // Chunk descriptor taken from the slice
@@ -565,6 +662,28 @@ package cre_top_bench_pkg;
       owner.emitted[index]++;
       key = data[31:0];
 
+      // Every chunk of a collective planned with cuts: its contribution is cut after a
+      // few beats by a resend of the same chunk on its flow, which finds the slot failing
+      if (owner.fault == FaultCut) begin
+        contribution cut;
+        contribution resend;
+        logic [63:0] header;
+        header = make_header(owner.id, 16'(entry.index), 8'(owner.contributions), owner.bf16);
+        chunk = new(owner, entry.index, key, owner.contributions, owner.bf16);
+        chunk.whole_expected = 0;
+        chunk.will_drain = 0;
+        chunks[key] = chunk;
+        cut = new(chunk, header, owner.bf16, 10, 1'b1, 1'b1);
+        cut.cut = 1;
+        resend = new(null, header, owner.bf16, BeatsPerChunk, 1'b1, 1'b0);
+        pending.push_back(cut);
+        pending.push_back(resend);
+        expect_fails++;
+        expect_drops++;
+        note_dead_slot(2 * slot_timeout);
+        return;
+      end
+
       // A descriptor that disagrees with the slot that peers opened fails it
       if (owner.fault == FaultMismatch && owner.fault_index == entry.index) begin
         expect_fails++;
@@ -577,7 +696,8 @@ package cre_top_bench_pkg;
         chunk = chunks[key];
         if (chunk.early && !chunk.descriptor_seen) begin
           chunk.descriptor_seen = 1;
-          queue_contributions(chunk, 1);
+          if (chunk.local_left > 0)
+            queue_contributions(chunk, chunk.local_left);
           return;
         end
         if (chunk.will_drain) begin
@@ -636,6 +756,8 @@ package cre_top_bench_pkg;
       start = cycle;
       if (chunk.owner.delay_rail == index)
         start = cycle + chunk.owner.delay_cycles;
+      if (chunk.owner.start_after > start)
+        start = chunk.owner.start_after;
       for (int i = 0; i < whole; i++) begin
         item = new(chunk, header, chunk.bf16, BeatsPerChunk, 1'b1, 1'b1);
         item.style = chunk.style;
@@ -694,6 +816,8 @@ package cre_top_bench_pkg;
         flows[presented_flow] = null;
         if (item.summed && item.beats < BeatsPerChunk)
           item.chunk.break_cycle = cycle;
+        if (item.cut && (item.chunk.owner.fault_seen < 0 || cycle < item.chunk.owner.fault_seen))
+          item.chunk.owner.fault_seen = cycle;
         if (item.summed && item.beats == BeatsPerChunk && item.pause_at < 0) begin
           item.chunk.whole_done++;
           if (item.chunk.will_drain && item.chunk.whole_done == item.chunk.whole_expected) begin
@@ -707,6 +831,7 @@ package cre_top_bench_pkg;
     // Choose the beat offered on the next edge
     function void next_beat();
       contribution item;
+      logic [127:0] partial;
       int line;
       int flow;
       int usable;
@@ -746,6 +871,12 @@ package cre_top_bench_pkg;
         if (item.summed)
           if (cycle + 1 - item.chunk.line_time[line] < spacing)
             continue;
+        if (item.sent == item.gap_at) begin
+          if (item.gap_until == 0)
+            item.gap_until = cycle + item.gap_cycles;
+          if (cycle < item.gap_until)
+            continue;
+        end
         if (item.sent == item.pause_at) begin
           if (item.resume_at == 0) begin
             item.resume_at = cycle + slot_timeout + 300;
@@ -765,10 +896,18 @@ package cre_top_bench_pkg;
       rx_valid = 1;
       rx_flow = 2'(presented_flow);
       rx_sop = item.sop && item.sent == 0;
-      rx_eop = item.sent == item.beats - 1;
+      rx_eop = item.sent == item.beats - 1 && !item.cut;
       if (rx_sop)
         rx_header = item.header;
-      rx_data = random_beat(item.bf16, item.style);
+
+      // Keep the partial sum's read in its own statement: Verilator evaluates both
+      // arms of a simple if-else assignment, and stray beats have no chunk.
+      if (item.style == StyleHard) begin
+        partial = item.chunk.sum.lines[item.sent];
+        rx_data = hard_beat(partial, item.bf16);
+      end else begin
+        rx_data = random_beat(item.bf16, item.style);
+      end
     endfunction
 
     // One drained beat taken at tx
@@ -784,6 +923,8 @@ package cre_top_bench_pkg;
         end
         frame = chunks[key];
         frame_beat = 0;
+        if (frame.owner != null && !frame.owner.accepted)
+          check_failed($sformatf("rail %0d: drain of chunk %08h before its collective was taken", index, key));
         if (frame.complete_cycle < 0) begin
           check_failed($sformatf("rail %0d: drain of chunk %08h before all its contributions were taken", index, key));
         end else begin
@@ -1112,6 +1253,11 @@ package cre_top_bench_pkg;
         FaultMismatch:
           if (item.fault_seen >= 0)
             high = item.fault_seen + RecordSlack;
+        FaultCut:
+          if (item.fault_seen >= 0) begin
+            low = item.fault_seen;
+            high = low + 16 + RecordSlack;
+          end
         default: ;
       endcase
       if (item.fault != FaultNone && low < 0 && high < 0)
