@@ -291,8 +291,9 @@ chunk protocol. Both are fixed in the interface.
      - The interface states that a chunk whose slot timed out or failed
        leaves the window when its collective's completion record has been
        emitted, and that the rest of that collective may then be lost.
-     - The chunk protocol model with a slow rail. A directed slice test of
-       the sequence is not written yet and is listed as open.
+     - The chunk protocol model with a slow rail; slice bench run
+       ``window`` (a late peer retakes a timed-out slot, and the next chunk
+       in the window finds no slot).
    * - M2
      - A peer header with a good CRC but a count of 1 opens the slot first.
        The slot completes and drains without the local contribution, and
