@@ -38,8 +38,8 @@ abstract and timing models, so they are estimates.
 | channels between slices | at most 12 um | 8.64 um | cre_top-place-4, a236426 |
 | top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-4, a236426 |
 | SLVT share | at most 28% | 23.8% of slice cells, 17.8% of top cells | cre_slice-place-2, cre_top-synth-2 |
-| mutants caught, slice | 85% and 70% in control logic | 93% and 100% | sign-off `mutants` in CI, d83a1e4 |
-| mutants caught, top | 85% and 70% in control logic | 87% and 90% | sign-off `mutants`, 6ebff9c |
+| mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
+| mutants caught, top | 85% and 70% in control logic | 97% and 95% | sign-off `mutants` in CI, 44d28e3 |
 
 Open against the targets: setup and hold after the clock tree, clock skew,
 insertion delay and slew, the clock-layer report, IR drop, DRC and LVS have
