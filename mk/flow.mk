@@ -34,7 +34,7 @@ TOP_RESULTS := build/cre_top/results/asap7/cre_top/base
 SLICE_VIEWS := build/cre_slice/views
 
 .PHONY: grade grade-test
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-check slice-views
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-check slice-views
 .PHONY: top-synth top-floorplan top-place top-check slice-report top-report pictures
 .PHONY: cells check-floorplan check-floorplan-test check-constraints-test flow-ci early-inputs
 
@@ -63,18 +63,26 @@ slice-place: slice-floorplan
 slice-cts: slice-place
 	$(call orfs,cre_slice,$(SLICE_RTL),cts)
 
+slice-route: slice-cts
+	$(call orfs,cre_slice,$(SLICE_RTL),route)
+
+slice-final: slice-route
+	$(call orfs,cre_slice,$(SLICE_RTL),finish)
+
 # Hold the placed slice to its constraints, macros and grid. The CI run
 # checks after global placement, where cells are not yet legal.
 SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 slice-check:
 	$(call check_level,cre_slice,$(SLICE_CHECK_DB),$(if $(findstring 3_place.odb,$(SLICE_CHECK_DB)),legal,global))
 
-# Abstract and timing views of the placed slice, one session per corner
-slice-views: slice-place
+# Abstract and timing views of the finished slice, one session per corner.
+# SLICE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb gives early views of the placed slice.
+SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
+slice-views: $(if $(findstring 6_final,$(SLICE_VIEW_DB)),slice-final,slice-place)
 	mkdir -p $(SLICE_VIEWS)
-	@echo "views: cre_slice from $(SLICE_RESULTS)/3_place.odb"
+	@echo "views: cre_slice from $(SLICE_VIEW_DB)"
 	for corner in SS TT FF; do \
-	  $(call flow_session,cre_slice,$(SLICE_RESULTS)/3_place.odb) VIEW_CORNER=$$corner \
+	  $(call flow_session,cre_slice,$(SLICE_VIEW_DB)) VIEW_CORNER=$$corner \
 	    VIEW_DIR=$(SLICE_VIEWS) openroad -exit -no_init -threads $(NUM_CORES) \
 	    flow/common/views.tcl > $(SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	  tail -3 $(SLICE_VIEWS)/views_$$corner.log; \

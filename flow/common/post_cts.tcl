@@ -1,5 +1,17 @@
 # Port budgets against the built tree
 
+# Buffer the clock ports beside their pins, then make the level's own edits
+# to the built tree
+source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
+foreach port {core_clk apb_clk} {
+  buffer_clock_port $port BUFx12f_ASAP7_75t_L
+}
+if {[info exists ::tree_edits]} {
+  source $::tree_edits
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Read the mode's constraints again, now that at_mean_arrival can name the
 # register nearest the mean clock arrival, then repair against them
 set ::clock_tree_built 1

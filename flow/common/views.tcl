@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed level
+# Abstract and timing view of a level
 
 set level $::env(LEVEL)
 set corner $::env(VIEW_CORNER)
@@ -15,9 +15,42 @@ foreach library [glob $::env(LIB_DIR)/asap7sc7p5t_*_${corner}_nldm_*.lib* $::env
 # Read the constraints without the port driver, which the model would
 # otherwise count into every arc
 set ::env(ABSTRACT_VIEW) 1
+set routed [string match *6_final* $::env(DB)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/$level/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed level, and estimate a placed one. The kit has one set of
+# extraction rules, so every corner reads the same parasitics.
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# Record the mean clock arrival at the level's registers and macros, which
+# the top balances its own registers to
+if {$routed} {
+  set total 0.0
+  set count 0
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */wclk]] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(SDFH|DFF|fakeregfile)} $cell]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  set mean [expr {$count ? $total / $count : 0}]
+  set fh [open $out/${level}_${corner}_clock.txt w]
+  puts $fh "mean_arrival_ps $mean"
+  puts $fh "sinks $count"
+  close $fh
+  puts "views: mean clock arrival $mean ps over $count sinks"
+}
 
 # Write the model with the tree's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]

@@ -9,3 +9,8 @@ set ::env(CTS_CLUSTER_DIAMETER) 20
 # every clock net on the trunk layers (MIN_CLK_ROUTING_LAYER from the grade).
 source $::env(GRADE_DIR)/clock_layers.tcl
 set_wire_rc -clock -layer [lindex $::clock_trunk_layers(cre_slice) 0]
+
+# Take the staging macros off the tree builder
+source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
+detach_macro_clocks fakeregfile_128x64 {wclk rclk}
+set ::tree_edits $::env(PROJECT_ROOT)/flow/cre_slice/tree.tcl

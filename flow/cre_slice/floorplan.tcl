@@ -47,6 +47,32 @@ foreach entry $staging {
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation
 }
 
+# Keep the datapath out of the pin channels and the gaps between banks.
+# Global placement packed it there, and global routing then overflowed at
+# the macros' pins. The blockages are soft, so that the detailed placer can
+# still put repair and hold buffers next to the pins.
+set macro_height 0.0
+set macro_spans {}
+foreach entry $staging {
+  set box [[lindex $entry 3] getBBox]
+  set macro_height [expr {max($macro_height, [$box yMax] / double($dbu))}]
+  lappend macro_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set macro_spans [lsort -real -index 0 $macro_spans]
+set channel_density [expr {[info exists ::env(CHANNEL_DENSITY)] ? $::env(CHANNEL_DENSITY) : 0}]
+set gap_left $core_left
+foreach span [concat $macro_spans [list [list [expr {$core_left + $core_width}] 0]]] {
+  lassign $span macro_left macro_right
+  if {$macro_left - $gap_left > 0.1} {
+    set blockage [odb::dbBlockage_create $block [expr {round($gap_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+      [expr {round($macro_left * $dbu)}] [expr {round($macro_height * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $channel_density
+  }
+  set gap_left $macro_right
+}
+puts "Channel blockages up to $macro_height um, [expr {$channel_density}]% density in global placement"
+
 # Place the north pins: receive over the west half, transmit over the east
 # half and the chunk descriptor out in the middle between them
 set north_margin 1.0
