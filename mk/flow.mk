@@ -35,7 +35,7 @@ SLICE_VIEWS := build/cre_slice/views
 
 .PHONY: grade grade-test
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-check slice-views
-.PHONY: top-synth top-floorplan top-place top-check slice-report top-report pictures
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check slice-report top-report pictures
 .PHONY: cells check-floorplan check-floorplan-test check-constraints-test flow-ci early-inputs
 
 # Grade
@@ -98,6 +98,15 @@ top-floorplan: top-synth slice-views
 
 top-place: top-floorplan
 	$(call orfs,cre_top,$(TOP_RTL),place)
+
+top-cts: top-place
+	$(call orfs,cre_top,$(TOP_RTL),cts)
+
+top-route: top-cts
+	$(call orfs,cre_top,$(TOP_RTL),route)
+
+top-final: top-route
+	$(call orfs,cre_top,$(TOP_RTL),finish)
 
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 top-check:

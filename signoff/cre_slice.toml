@@ -1,6 +1,6 @@
 # Rail slice: sign-off configuration
 
-include = "signoff/cre_slice.limits.toml"
+include = ["signoff/cre_slice.limits.toml", "signoff/cre_slice.coverage.toml"]
 design = "designs/cre_slice.json"
 
 [[mode]]

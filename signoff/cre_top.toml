@@ -1,6 +1,6 @@
 # Engine top: sign-off configuration
 
-include = "signoff/cre_top.limits.toml"
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top.coverage.toml"]
 design = "designs/cre_top.json"
 
 [[mode]]
@@ -90,3 +90,9 @@ reason = "request words held from the request's rise until its acknowledge, take
 scheme = "qualified"
 from = ["u_reg_bank*ack_rdata", "u_reg_bank*ack_error"]
 reason = "read data and status held while the acknowledge is up, taken after the synchronized acknowledge"
+
+# The scan chain's lockup latch ahead of the APB-domain segment
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "lockup latch that carries scan data from the core_clk segment to the apb_clk segment of chain 3 on the right phase"

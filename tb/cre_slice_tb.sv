@@ -1523,6 +1523,51 @@ module cre_slice_tb;
       release_held_slots();
       wait_quiet(2000, "placeholders");
     end
+
+    failed_beside_stream();
+  endtask
+
+  // A slot that fails while the next slot in the allocation order takes a beat
+  // in every cycle must still be freed, with its failed report, once its own
+  // writes have landed. The stream keeps the pipeline full of the other slot
+  // for 64 cycles, longer than the report may take.
+  task automatic failed_beside_stream();
+    logic [63:0] stream;
+    logic [63:0] broken;
+    logic [15:0] collective;
+    longint base;
+    int failures;
+
+    for (int position = 0; position < 7; position++) begin
+      for (int stream_first = 0; stream_first < 2; stream_first++) begin
+        collective = 16'h4C00 + 16'(2 * position + stream_first);
+        stream = make_header(collective, 16'd0, 8'd1, position % 2);
+        broken = make_header(collective, 16'd1, 8'd2, stream_first);
+        phase($sformatf("slot %0d fails while slot %0d streams", allocation_order[position + (stream_first ? 1 : 0)],
+                        allocation_order[position + (stream_first ? 0 : 1)]));
+        hold_slots_before(position, 16'h4D00 + 16'(2 * position + stream_first));
+        failures = model.report_counts[KindFailed];
+
+        // Open both chunks in the chosen order, then break one on its sixth beat
+        base = cycle + 2;
+        if (stream_first) begin
+          plan_contribution(2'd0, stream, base, 1, 0, 0);
+          plan_contribution(2'd1, broken, base + 1, 1, 0, 4);
+          plan_beat(beat_of(2'd1, random_line(random, broken[40], 1), 0, 1, broken), base + 6);
+          plan_contribution(2'd0, stream, base + 7, 1, 1, 63);
+        end else begin
+          plan_contribution(2'd1, broken, base, 1, 0, 4);
+          plan_beat(beat_of(2'd1, random_line(random, broken[40], 1), 0, 1, broken), base + 5);
+          plan_contribution(2'd0, stream, base + 6, 1);
+        end
+        commit_schedule();
+        send_descriptor(descriptor_for(stream), base + 30);
+        wait_report(KindFailed, 200, "slot failed beside a stream", failures);
+        wait_quiet(2000, "stream beside a failed slot");
+        release_held_slots();
+        wait_quiet(2000, "placeholders");
+      end
+    end
   endtask
 
   // -----------------------------------------------------------------------

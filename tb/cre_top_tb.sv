@@ -986,6 +986,46 @@ module cre_top_tb;
     core_wait(slot_timeout + 200);
     check_counters("dead rail");
     check_status_entries(0, "dead rail STATUS");
+
+    // Every rail stops taking descriptors with eleven of them on the way: seven past
+    // its queue and, in the queue, one of one collective ahead of three of another.
+    // All three collectives end silent, the queues discard both back to back, and
+    // each identifier is free again a slot timeout after its record.
+    phase("dead rail: every rail stops with two collectives in its queue");
+    for (int r = 0; r < 8; r++)
+      rails[r].cd_hold = 1;
+    begin
+      collective ahead;
+      collective first;
+      collective second;
+      collective reuse;
+      ahead = make_collective(56, 1, 1'b0);
+      first = make_collective(8, 1, 1'b1);
+      second = make_collective(24, 1, 1'b0);
+      ahead.expected = OutcomeEnded;
+      ahead.silent_mask = 8'hFF;
+      first.expected = OutcomeEnded;
+      first.silent_mask = 8'hFF;
+      second.expected = OutcomeEnded;
+      second.silent_mask = 8'hFF;
+      host.post(ahead);
+      host.post(first);
+      host.post(second);
+      wait_recorded(second, rail_cycles + 2000);
+      core_wait(50);
+      for (int r = 0; r < 8; r++)
+        rails[r].cd_hold = 0;
+      wait_quiet(20000, "rails back");
+      core_wait(slot_timeout + 200);
+      reuse = new(first.id, 8, 1, 1'b0, first.address + 33'h4_0000);
+      host.post(reuse);
+      reuse = new(second.id, 16, 2, 1'b1, second.address + 33'h4_0000);
+      host.post(reuse);
+      wait_quiet(20000, "identifiers reused");
+    end
+    core_wait(slot_timeout + 200);
+    check_counters("every rail stopped");
+    check_status_entries(0, "every rail stopped STATUS");
   endtask
 
   // -----------------------------------------------------------------------
@@ -1782,12 +1822,13 @@ module cre_top_tb;
   endtask
 
   // A contribution cut by a resend of its chunk on the same flow fails its slot, and
-  // the resend finds the slot failing while the cut beats are still being written
+  // the resend and a copy on another flow find the slot failing while the cut beats
+  // are still being written
   task automatic cut_round(int held);
     collective holder;
     collective target;
 
-    set_rails(4, 0, 1, 100, 100);
+    set_rails(4, 0, 2, 100, 100);
     hold_slots(held, holder);
     target = make_collective(8, 2, 1'(held % 2));
     target.fault = FaultCut;
@@ -1799,6 +1840,26 @@ module cre_top_tb;
     host.post(target);
     wait_recorded(target, 3000);
     release_slots(holder);
+  endtask
+
+  // With a slot timeout of two cycles, a chunk whose only contribution streams at
+  // full rate times out after its last beat, before that beat is written, so it
+  // never completes although its descriptor joined. Single beats that cut one
+  // another first hold the slots ahead of it in the allocation order.
+  task automatic timeout_in_flight_round(int cuts);
+    collective target;
+
+    set_rails(4, 0, 1, 100, 100);
+    target = make_collective(8, 1, 1'(cuts % 2));
+    target.expected = OutcomeEnded;
+    target.failed_mask = 8'hFF;
+    phase($sformatf("slots: %s times out with its last write in flight, behind %0d cut slots", target.name(), cuts));
+    for (int r = 0; r < 8; r++)
+      rails[r].cut_ahead(16'hFFC0, cuts, target);
+    core_wait(cuts + 24);
+    host.post(target);
+    wait_recorded(target, 3000);
+    wait_quiet(2000, "timeout in flight");
   endtask
 
   // Four slots of every rail time out on consecutive cycles while a beat is dropped
@@ -1818,6 +1879,39 @@ module cre_top_tb;
     core_wait(100);
   endtask
 
+  // Stray contributions that meet a full slot table, a slot that disagrees with
+  // their header, and a flow closed under them
+  task automatic stray_lookups();
+    collective holder;
+
+    phase("slots: a contribution outside the window while every slot is held");
+    set_rails(4, 0, 4, 100, 100);
+    hold_slots(8, holder);
+    core_wait(50);
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_outside_window(16'hFFB0);
+    wait_rails_sent(500, "contributions outside the window");
+    release_slots(holder);
+    check_counters("outside the window");
+
+    reg_write(AddrSlotTimeout, 32'd300);
+    phase("slots: a header that disagrees with the slot that a stray opened");
+    set_rails(4, 0, 2, 100, 100);
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_disagreeing_copy(16'hFFB1);
+    wait_quiet(2000, "disagreeing copies");
+    core_wait(slot_timeout + 200);
+
+    phase("slots: a flow closed under its contribution starts a new one");
+    set_rails(4, 0, 1, 100, 100);
+    for (int r = 0; r < 8; r++)
+      rails[r].inject_closed_then_new(16'hFFB2, slot_timeout + 300);
+    wait_quiet(3000, "closed flows");
+    core_wait(slot_timeout + 200);
+    reg_write(AddrSlotTimeout, 32'd8000);
+    check_counters("stray lookups");
+  endtask
+
   task automatic run_slots();
     power_up(8000, 30000);
     for (int held = 0; held < 8; held++) begin
@@ -1830,6 +1924,13 @@ module cre_top_tb;
     for (int i = 0; i < 8; i++)
       peers_ahead_round(0, 1);
     check_counters("peers ahead");
+
+    reg_write(AddrSlotTimeout, 32'd2);
+    for (int cuts = 0; cuts < 8; cuts++)
+      timeout_in_flight_round(cuts);
+    reg_write(AddrSlotTimeout, 32'd8000);
+    check_counters("timeouts in flight");
+    stray_lookups();
 
     // Bad headers on every rail
     phase("slots: a bad header on every rail");

@@ -20,6 +20,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(LEVEL_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Fill every flavour that is placed. The RVT clock gates need RVT fillers
+# beside them, which the platform's list leaves out.
+export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
 # Repair at the slow and fast corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_SLOW) $(RVT_SLOW) $(LEVEL_SLOW_LIBS)

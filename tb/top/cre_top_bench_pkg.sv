@@ -320,6 +320,10 @@ package cre_top_bench_pkg;
     // Cut without rx_eop, by the next contribution on its flow
     bit cut;
 
+    // Started only once that many beats of another contribution have gone
+    contribution after;
+    int after_beats;
+
     // A short stop that keeps the contribution whole
     int gap_at;
     int gap_cycles;
@@ -603,11 +607,101 @@ package cre_top_bench_pkg;
     // collective, dropped without harm to their slots
     function void inject_single_beats_of(collective item);
       contribution stray;
+      logic [63:0] header;
       for (int i = index; i < item.length; i += 8) begin
-        stray = new(null, make_header(item.id, 16'(i), 8'(item.contributions), item.bf16), 1'b0, 1, 1'b1, 1'b0);
+        header = make_header(item.id, 16'(i), 8'(item.contributions), item.bf16);
+        stray = new(null, header, 1'b0, 1, 1'b1, 1'b0);
         pending.push_front(stray);
         expect_drops++;
       end
+    endfunction
+
+    // Single beats that open slots on consecutive cycles, each cutting the one before,
+    // then the one contribution of this rail's chunk of a collective not yet posted.
+    // With a slot timeout of a few cycles that chunk times out before its last write.
+    function void cut_ahead(logic [15:0] stray_id, int cuts, collective item);
+      contribution single;
+      contribution whole;
+      chunk_model chunk;
+      logic [31:0] key;
+      logic [63:0] header;
+
+      // Build each header apart: Verilator drops the CRC byte of a header built
+      // inside the constructor call
+      for (int j = 0; j < cuts; j++) begin
+        header = make_header(stray_id, 16'(100 + j), 8'd2, 1'b0);
+        single = new(null, header, 1'b0, 1, 1'b1, 1'b0);
+        single.cut = 1;
+        pending.push_back(single);
+      end
+      key = {16'(index), item.id};
+      chunk = new(item, index, key, 1, item.bf16);
+      chunk.whole_expected = 1;
+      chunk.early = 1;
+      chunk.local_left = 0;
+      chunks[key] = chunk;
+      header = make_header(item.id, 16'(index), 8'd1, item.bf16);
+      whole = new(chunk, header, item.bf16, BeatsPerChunk, 1'b1, 1'b1);
+      pending.push_back(whole);
+
+      // Opens and cuts of the single beats have no entry, nor has the chunk's open
+      expect_fails += cuts + 1;
+      expect_unmatched += 2 * cuts + 1;
+    endfunction
+
+    // A contribution for a chunk with no slot, sent while every slot is taken
+    function void inject_outside_window(logic [15:0] collective_id);
+      contribution stray;
+      logic [63:0] header;
+      header = make_header(collective_id, 16'(index), 8'd2, 1'b0);
+      stray = new(null, header, 1'b0, BeatsPerChunk, 1'b1, 1'b0);
+      pending.push_back(stray);
+      expect_drops++;
+    endfunction
+
+    // A stray contribution opens a slot, and a copy of its header with another
+    // count starts on a second flow once eight beats have gone
+    function void inject_disagreeing_copy(logic [15:0] collective_id);
+      contribution first;
+      contribution copy;
+      logic [63:0] header;
+      header = make_header(collective_id, 16'(index), 8'd2, 1'b0);
+      first = new(null, header, 1'b0, BeatsPerChunk, 1'b1, 1'b0);
+      header = make_header(collective_id, 16'(index), 8'd3, 1'b0);
+      copy = new(null, header, 1'b0, BeatsPerChunk, 1'b1, 1'b0);
+      copy.after = first;
+      copy.after_beats = 8;
+      pending.push_back(first);
+      pending.push_back(copy);
+
+      // Open and timeout of the slot have no entry; the copy is a bad header
+      expect_unmatched += 2;
+      expect_fails++;
+      expect_drops++;
+      note_dead_slot(2 * slot_timeout);
+    endfunction
+
+    // A stray contribution stops without rx_eop after ten beats, and the next one on
+    // its flow waits past the slot timeout. The first slot times out under the open
+    // flow, so the next rx_sop is reported closed and then opens a slot of its own.
+    // Both slots time out. Only flow 0 may be in use.
+    function void inject_closed_then_new(logic [15:0] collective_id, int wait_cycles);
+      contribution first;
+      contribution next;
+      logic [63:0] header;
+      header = make_header(collective_id, 16'(index), 8'd2, 1'b0);
+      first = new(null, header, 1'b0, 10, 1'b1, 1'b0);
+      first.cut = 1;
+      header = make_header(collective_id, 16'(index + 8), 8'd2, 1'b0);
+      next = new(null, header, 1'b0, BeatsPerChunk, 1'b1, 1'b0);
+      next.gap_at = 0;
+      next.gap_cycles = wait_cycles;
+      pending.push_back(first);
+      pending.push_back(next);
+      expect_unmatched += 4;
+      expect_fails += 2;
+      expect_drops++;
+      note_dead_slot(wait_cycles + 2 * slot_timeout);
     endfunction
 
     // Let the local contributions of a collective that waited go now
@@ -663,10 +757,12 @@ package cre_top_bench_pkg;
       key = data[31:0];
 
       // Every chunk of a collective planned with cuts: its contribution is cut after a
-      // few beats by a resend of the same chunk on its flow, which finds the slot failing
+      // few beats by a resend of the same chunk on its flow. The resend, and another
+      // copy on a second flow a cycle later, find the slot failing.
       if (owner.fault == FaultCut) begin
         contribution cut;
         contribution resend;
+        contribution copy;
         logic [63:0] header;
         header = make_header(owner.id, 16'(entry.index), 8'(owner.contributions), owner.bf16);
         chunk = new(owner, entry.index, key, owner.contributions, owner.bf16);
@@ -676,10 +772,16 @@ package cre_top_bench_pkg;
         cut = new(chunk, header, owner.bf16, 10, 1'b1, 1'b1);
         cut.cut = 1;
         resend = new(null, header, owner.bf16, BeatsPerChunk, 1'b1, 1'b0);
+        resend.after = cut;
+        resend.after_beats = cut.beats;
+        copy = new(null, header, owner.bf16, BeatsPerChunk, 1'b1, 1'b0);
+        copy.after = resend;
+        copy.after_beats = 1;
         pending.push_back(cut);
         pending.push_back(resend);
+        pending.push_back(copy);
         expect_fails++;
-        expect_drops++;
+        expect_drops += 2;
         note_dead_slot(2 * slot_timeout);
         return;
       end
@@ -790,6 +892,8 @@ package cre_top_bench_pkg;
     function bit may_start(contribution item);
       if (item.not_before > cycle)
         return 0;
+      if (item.after != null && item.after.sent < item.after_beats)
+        return 0;
       if (item.wait_for_rest)
         if (item.chunk.whole_done < item.chunk.whole_expected)
           return 0;
@@ -816,8 +920,9 @@ package cre_top_bench_pkg;
         flows[presented_flow] = null;
         if (item.summed && item.beats < BeatsPerChunk)
           item.chunk.break_cycle = cycle;
-        if (item.cut && (item.chunk.owner.fault_seen < 0 || cycle < item.chunk.owner.fault_seen))
-          item.chunk.owner.fault_seen = cycle;
+        if (item.cut && item.chunk != null)
+          if (item.chunk.owner.fault_seen < 0 || cycle < item.chunk.owner.fault_seen)
+            item.chunk.owner.fault_seen = cycle;
         if (item.summed && item.beats == BeatsPerChunk && item.pause_at < 0) begin
           item.chunk.whole_done++;
           if (item.chunk.will_drain && item.chunk.whole_done == item.chunk.whole_expected) begin
