@@ -27,8 +27,8 @@ output_ns = [0.0, 0.25]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "*"
@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+# Reserved header bits, sent as 0
+[[allow]]
+what = "constant_output"
+names = ["tx_header[41]", "tx_header[42]", "tx_header[43]", "tx_header[44]", "tx_header[45]", "tx_header[46]", "tx_header[47]", "tx_header[48]", "tx_header[49]", "tx_header[50]", "tx_header[51]", "tx_header[52]", "tx_header[53]", "tx_header[54]", "tx_header[55]"]
+reason = "bits 55 to 41 of the chunk header are reserved and sent as 0 (Interface, chunk header)"

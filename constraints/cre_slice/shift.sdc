@@ -40,14 +40,15 @@ set_load 5 [all_outputs]
 
 # Port budgets
 #
-# The top gives every port 4.5 ns in shift. A slice pin can sit up to 450 um
-# of strip from the top's scan and rail ports, which adds up to 0.5 ns of
-# repeaters and wire, so every slice port gets 5 ns.
+# The top gives every port 4.5 ns in shift, and the slice takes the same.
+# The strip between a host port and a slice pin adds up to 0.5 ns, which the
+# shift paths inside the slice have to spare, while rst_n and cfg_enable run
+# straight through to cd_in_ready and need the cycle that 4.5 ns a side leaves.
 source /opt/signoff/sdc.tcl
 set core_io [at_mean_arrival core_clk]
 
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$core_io -max 5000 $inputs
+set_input_delay {*}$core_io -max 4500 $inputs
 set_input_delay {*}$core_io -min 0 $inputs
-set_output_delay {*}$core_io -max 5000 [all_outputs]
+set_output_delay {*}$core_io -max 4500 [all_outputs]
 set_output_delay {*}$core_io -min 0 [all_outputs]

@@ -69,10 +69,14 @@ set_output_delay {*}$apb_io -min 0 $apb_outputs
 # times it there. The flow leaves it free in this mode, but gives its paths
 # four core_clk cycles (5 ns, about what the shift mode leaves it after its
 # 4.5 ns port budget), because one cycle cannot carry it from the host ports
-# across the die and through each slice's own tree. Sign-off holds it at 0.
+# across the die and through each slice's own tree. Its budget counts from
+# the core registers' mean arrival, which the APB tree does not share, so
+# setup into the APB-domain flops is left to the shift mode. Sign-off holds
+# scan_en at 0.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
 # Resets

@@ -3,5 +3,24 @@
 # Stitch the scan chains by location while cells may still move
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
+# Drive each scan_out port through a buffer of its own. The chain's last
+# flop also feeds its functional loads, and a port needs a buffer.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}buffer]
+  set port_net [odb::dbNet_create $block ${name}port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Join the new cells of the stage to VDD and VSS
 global_connect

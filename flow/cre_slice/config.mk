@@ -54,5 +54,10 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# Slew and capacitance margins in percent. Sign-off's extraction read port
+# slews up to 40% over the repaired estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing and ECO
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl
