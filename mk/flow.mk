@@ -125,15 +125,15 @@ top-report:
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=$(call trunk_bottom,cre_top) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/common/report_place.tcl
 
-# Layout pictures of the placed levels. Cells show only at about 0.12 um a
-# pixel, so the top's picture is drawn at that scale and then reduced.
+# Layout pictures of the finished levels. Cells show only at about 0.12 um
+# a pixel, so the top's picture is drawn at that scale and then reduced.
 pictures:
-	$(call flow_session,cre_slice,$(SLICE_RESULTS)/3_place.odb) PICTURE=runs/cre_slice-place.png \
+	$(call flow_session,cre_slice,$(SLICE_RESULTS)/6_final.odb) PICTURE=runs/cre_slice-final.png \
 	  PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
 	mkdir -p build/flow_scratch
-	$(call flow_session,cre_top,$(TOP_RESULTS)/3_place.odb) PICTURE=build/flow_scratch/cre_top-place-full.png \
+	$(call flow_session,cre_top,$(TOP_RESULTS)/6_final.odb) PICTURE=build/flow_scratch/cre_top-final-full.png \
 	  PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl
-	convert build/flow_scratch/cre_top-place-full.png -resize 2000x runs/cre_top-place.png
+	convert build/flow_scratch/cre_top-final-full.png -resize 2000x runs/cre_top-final.png
 
 # Cells per level and module
 cells:

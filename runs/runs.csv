@@ -10,3 +10,6 @@ cre_top-place-2,0c4f5f9,cre_top,place,0.099,0.000,-0.006,0,,119057,52630,COLLECT
 cre_top-place-3,a236426,cre_top,place,0.098,0.000,-0.000,0,,119181,54179,fences below the slices; no scan; slice views from cre_slice-place-2; register to register +0.114; 16.8% of routing resources
 cre_slice-place-3,a236426,cre_slice,place,0.057,0.000,-0.012,187,,6736,36508,SDFH scan flops with SI on own QN; flop area +25%; 48.6% utilization; overflow in the channels of banks 1 and 2
 cre_top-place-4,a236426,cre_top,place,0.070,0.000,0.006,0,,120014,55043,SDFH scan flops on the fences of cre_top-place-3; slice views from cre_slice-place-3; scan_en four cycles in the flow (first try at one cycle: wns -0.347 tns -390.2)
+cre_slice-place-4,8f7ce85,cre_slice,place,0.055,0.000,-0.010,0,,6745,36581,soft blockages over the bank channels and gaps; density 0.66
+cre_slice-cts-2,8f7ce85,cre_slice,cts,-0.009,,0.000,,,,,macro clock pins on buffers of their own; root buffer at the port; 1284 hold buffers; no chains
+cre_slice-route-1,8f7ce85,cre_slice,final,0.027,0.000,0.005,0,0,4930,38544,signoff figures; chains stitched; 4572 hold buffers; IR 1.51%; shift -0.469 before the 4.5 ns budgets

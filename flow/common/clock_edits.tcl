@@ -121,6 +121,7 @@ proc buffer_clock_port {port_name buffer_master} {
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getName] eq "clkbuf_port_$port_name"} return
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_port_$port_name]
   set net [odb::dbNet_create $block clknet_port_$port_name]

@@ -16,5 +16,9 @@ estimate_parasitics -placement
 # register nearest the mean clock arrival, then repair against them
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-repair_timing_helper
+if {[info exists ::repair_args]} {
+  repair_timing_helper {*}$::repair_args
+} else {
+  repair_timing_helper
+}
 detailed_placement

@@ -43,7 +43,7 @@ export PDN_TCL = $(LEVEL_DIR)pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply.tcl
 export PLACE_DENSITY = 0.45
 
@@ -52,6 +52,11 @@ export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(LEVEL_DIR)clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair margins in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
 # Routing and ECO
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl

@@ -1,0 +1,138 @@
+# Slice clock trunk and top register balance
+
+# The slices' clock pins come off the tree builder before the tree, and get
+# a balanced binary trunk here instead. It branches at two, one and one half
+# slice pitches from the root, so that every slice pin lies the same wire
+# length and the same number of buffers from the port. Segments longer than
+# the repeater spacing get evenly spaced repeaters, the same on every path.
+
+set ::trunk_master BUFx12f_ASAP7_75t_L
+set ::trunk_spacing 80.0
+set ::trunk_buffers 0
+
+proc trunk_buffer {x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name clkbuf_trunk_$::trunk_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
+  set net [odb::dbNet_create $block clknet_trunk_$::trunk_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr ::trunk_buffers
+  return $net
+}
+
+# Run from x0 to x1 along the trunk row with the given number of buffers,
+# the last at x1, and return the last buffer's output net
+proc trunk_segment {x0 x1 y pieces input} {
+  set net $input
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set net [trunk_buffer [expr {$x0 + ($x1 - $x0) * $piece / double($pieces)}] $y $net]
+  }
+  return $net
+}
+
+# Split the slices in halves down to single pins. pins is a list of
+# {x iterm} sorted by x, and depth counts the levels from the root.
+proc trunk_branch {x y input pins} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] pin_x iterm
+    set pieces [expr {max(1, int(ceil(abs($pin_x - $x) / $::trunk_spacing)))}]
+    $iterm connect [trunk_segment $x $pin_x $y $pieces $input]
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    if {[llength $group] == 1} {
+      trunk_branch $x $y $input $group
+      continue
+    }
+    set centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+    set pieces [expr {max(1, int(ceil(abs($centre - $x) / $::trunk_spacing)))}]
+    trunk_branch $centre $y [trunk_segment $x $centre $y $pieces $input] $group
+  }
+}
+
+proc build_slice_trunk {root_net trunk_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach entry $::detached_macro_clocks {
+    lassign $entry inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list [expr {$x / double($dbu)}] $iterm]
+  }
+  set pins [lsort -real -index 0 $pins]
+  set count [llength $pins]
+  set left [lindex $pins 0 0]
+  set right [lindex $pins end 0]
+  trunk_branch [expr {($left + $right) / 2.0}] $trunk_y $root_net $pins
+  utl::info FLW 950 "Slice clock trunk: $::trunk_buffers buffers to $count slice clock pins"
+}
+
+# Put a delay buffer between a net and its loads, beside the first load,
+# and return the new net that the loads hang on
+proc delay_loads {net master index} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdly_top_$index]
+  set delayed [odb::dbNet_create $block clknet_dly_top_$index]
+  $delayed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $delayed
+}
+
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(SDFH|DFF)} $cell]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Delay the rail roots until the top's registers' mean arrival meets the
+# slices' registers' mean arrival: the arrival at the slice pin plus the
+# slice's own mean insertion, from its timing view's record. Every rail
+# gets the same delay.
+proc balance_rail_roots {rail_names slice_pin slice_insertion delay_master} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [expr {[get_property [get_pins $slice_pin] arrival_max_rise] + $slice_insertion}]
+  set rail_nets {}
+  foreach name $rail_names { lappend rail_nets [$block findNet $name] }
+  set added 0
+  set mean [mean_register_arrival]
+  while {$mean < $target - 10.0 && $added < 30} {
+    set next {}
+    foreach net $rail_nets {
+      lappend next [delay_loads $net $delay_master ${added}_[llength $next]]
+    }
+    set rail_nets $next
+    incr added
+    estimate_parasitics -placement
+    set mean [mean_register_arrival]
+  }
+  utl::info FLW 951 [format "Top registers: mean arrival %.1f ps against %.1f ps at the slices, %d delay buffers a rail" \
+    $mean $target $added]
+}

@@ -12,10 +12,21 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 
 ![Placed engine top](runs/cre_top-place.png)
 
-The design is **not signed off**. Both levels are synthesised and placed at
-full size, with every flop swapped for its scan twin. Scan stitching, clock
-trees, routing, GDS and the sign-off run at every level are the next work,
-and every open item is listed in `signoff/pending`.
+![Routed rail slice](runs/cre_slice-final.png)
+
+The design is **not signed off**. The slice is routed to GDS with its scan
+chains stitched and flushed, and its first whole sign-off run
+(cre_slice-route-1, at 8f7ce85) meets functional setup and hold at every
+corner with no DRC or router marker. Its misses (IR drop at the staging
+macros, port slews, shift budgets) have fixes in the flow that still need a
+whole run. The top is being routed on the routed slice's views. Every open
+item is listed in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit 0c4f5f9, the last commit that
+changed `rtl/`. Coverage reaches 100% of lines and branches at both levels
+with two excluded default arms (sign-off `coverage`, c5aa903). Later RTL
+changes need a reason from a report, a review or a failing test, named in
+the commit.
 
 ## Targets and results
 
@@ -31,19 +42,23 @@ abstract and timing models, so they are estimates.
 | slice cells | planned 25,000, limit 50,000 | 30,463 | cre_slice-place-2, 9b3b329 |
 | top cells at `COLLECTIVES` 8 | planned 15,000, limit 30,000 (1.5 times in logic cells) | 36,491 (34,545 logic) | cre_top-synth-2, 0c4f5f9 |
 | engine cells | planned 215,000 | 280,195 | cre_top-synth-2, 0c4f5f9 |
-| slice placed setup WNS at SS, with scan flops | no worse than -62 ps | +57 ps | cre_slice-place-3, a236426 |
+| slice placed setup WNS at SS, with scan flops | no worse than -62 ps | +55 ps | cre_slice-place-4, 8f7ce85 |
+| slice routed setup WNS, func, SS | 0 | +27 ps | cre_slice-route-1, 8f7ce85 |
+| slice routed hold WNS, func, FF | 0 | +5 ps | cre_slice-route-1, 8f7ce85 |
+| slice clock latency, skew, slew at SS | 250 ps share, 40 ps share, 60 ps | 271 ps, 74 ps, 32 ps | cre_slice-route-1, 8f7ce85 |
+| slice IR drop | 0.75% | 1.51% | cre_slice-route-1, 8f7ce85 |
 | top placed setup WNS at SS, with scan flops | no worse than -62 ps | +70 ps | cre_top-place-4, a236426 |
-| slice utilization | 53% in the final layout | 48.6% placed, before tree and hold repair | cre_slice-place-3, a236426 |
-| global-route overflow at placement | 0 | slice 187, top 0 | cre_slice-place-3, cre_top-place-4 |
+| slice utilization | 53% in the final layout | 52.6% | cre_slice-route-1, 8f7ce85 |
+| global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
 | channels between slices | at most 12 um | 8.64 um | cre_top-place-4, a236426 |
 | top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-4, a236426 |
 | SLVT share | at most 28% | 23.8% of slice cells, 17.8% of top cells | cre_slice-place-2, cre_top-synth-2 |
 | mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
 | mutants caught, top | 85% and 70% in control logic | 97% and 95% | sign-off `mutants` in CI, 44d28e3 |
 
-Open against the targets: setup and hold after the clock tree, clock skew,
-insertion delay and slew, the clock-layer report, IR drop, DRC and LVS have
-not been run yet.
+Open against the targets: the routed top, timing across the hierarchy, the
+clock-layer report, the SLVT share of the final netlists and the four-state
+simulation. The project's own scripts for them are run by `make signoff`.
 
 The engine is 30% over its planned 215,000 cells, with `COLLECTIVES` at its
 smallest accepted value of 8 (cre_top-synth-2). The slices alone synthesise
@@ -84,5 +99,10 @@ Debian's `rumur`, which it installs when missing.
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make cells` | cells per level and module |
 | `make model` | runs the Murphi models (outside CI) |
+| `make slice-final`, `make top-final` | a level to GDS |
+| `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
+| `make signoff` | rebuilds both levels, runs the signoff command on each and the project's own checks (hours, outside CI) |
+| `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
+| `make pictures` | layout pictures of the finished levels |
 
 `build/` holds every generated file and is not committed.
