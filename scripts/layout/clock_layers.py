@@ -1,0 +1,187 @@
+"""Clock wire by layer"""
+
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_db import Checker, microns, open_block, require_env, write_report  # noqa: E402
+
+CLOCK_CELL = re.compile(r"(BUF|INV|CKINV|HB)\w*_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
+
+
+def clock_load(iterm):
+    """True for a load that passes the clock on: a buffer, inverter or clock gate's clock pin."""
+    master = iterm.getInst().getMaster().getName()
+    pin = iterm.getMTerm().getName()
+    if CLOCK_GATE.match(master):
+        return pin == "CLK"
+    return bool(CLOCK_CELL.match(master))
+
+
+def trace_clocks(block, ports):
+    """Every net of the clock trees below the ports, each marked trunk or leaf."""
+    nets = {}
+    pending = [(block.findBTerm(port).getNet(), port) for port in ports]
+    while pending:
+        net, clock = pending.pop()
+        if net is None or net.getName() in nets:
+            continue
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        outputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        trunk = bool(loads) and not outputs and all(clock_load(iterm) for iterm in loads)
+        nets[net.getName()] = (net, clock, "trunk" if trunk else "leaf")
+        for iterm in loads:
+            if not clock_load(iterm):
+                continue
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append((output.getNet(), clock))
+    return nets
+
+
+def segments(net):
+    """Every straight piece of a net's routed wire as (layer, start, end)."""
+    wire = net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode in (decoder.PATH, decoder.SHORT):
+            layer = decoder.getLayer().getName()
+            last = None
+        elif opcode == decoder.VWIRE:
+            layer = None
+            last = None
+        elif opcode == decoder.JUNCTION:
+            layer = decoder.getLayer().getName()
+            junction = wire.getCoord(decoder.getJunctionValue())
+            last = (junction[0], junction[1])
+        elif opcode in (decoder.POINT, decoder.POINT_EXT):
+            point = decoder.getPoint() if opcode == decoder.POINT else decoder.getPoint_ext()
+            point = (point[0], point[1])
+            if last is not None and layer is not None and point != last:
+                yield layer, last, point
+            last = point
+        elif opcode in (decoder.VIA, decoder.TECH_VIA):
+            layer = decoder.getLayer().getName()
+        elif opcode in (decoder.RECT, decoder.ITERM, decoder.BTERM, decoder.RULE):
+            continue
+        else:
+            raise RuntimeError(f"net {net.getName()}: wire opcode {opcode} not understood")
+
+
+def length(start, end):
+    return abs(end[0] - start[0]) + abs(end[1] - start[1])
+
+
+def wire_by_layer(net):
+    """Centre-line length of each routing layer's wire in a net, in DBU."""
+    lengths = {}
+    for layer, start, end in segments(net):
+        lengths[layer] = lengths.get(layer, 0) + length(start, end)
+    return lengths
+
+
+def pin_boxes(net):
+    return [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+
+
+def near(point, boxes, reach):
+    return any(box.xMin() - reach <= point[0] <= box.xMax() + reach
+               and box.yMin() - reach <= point[1] <= box.yMax() + reach for box in boxes)
+
+
+def main():
+    level = require_env("CHECK_LEVEL")
+    path = require_env("CHECK_DB")
+    bottom = require_env("TRUNK_BOTTOM")
+    access_um = float(require_env("ACCESS_UM"))
+    report = require_env("REPORT")
+    print(f"clock_layers: {level} from {path}, trunks on {bottom} and above", flush=True)
+    block = open_block(path)
+    check = Checker("clock_layers")
+
+    layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    if bottom not in layers:
+        print(f"error: {bottom} is no routing layer of {path}", file=sys.stderr)
+        return 2
+    low_layers = set(layers[:layers.index(bottom)])
+    reach = round(access_um * block.getDbUnitsPerMicron())
+
+    # Trace every clock port's tree
+    ports = [name for name in os.environ.get("CLOCK_PORTS", "core_clk apb_clk").split() if block.findBTerm(name)]
+    check.expect(bool(ports), f"clock ports found: {' '.join(ports) or 'none'}")
+    nets = trace_clocks(block, ports)
+
+    # Sum each net's wire by layer. A trunk's wire below the trunk layers
+    # counts as pin access where both ends lie near a pin of the net, since
+    # the cells' pins are on M1 and every trunk must come down to them.
+    totals = {}
+    counts = {"trunk": 0, "leaf": 0}
+    access = 0
+    unrouted = []
+    low_trunks = []
+    for name, (net, _, kind) in sorted(nets.items()):
+        counts[kind] += 1
+        if net.getWire() is None:
+            unrouted.append(name)
+            continue
+        boxes = pin_boxes(net)
+        routed_low = 0
+        for layer, start, end in segments(net):
+            totals[(layer, kind)] = totals.get((layer, kind), 0) + length(start, end)
+            if kind != "trunk" or layer not in low_layers:
+                continue
+            if near(start, boxes, reach) and near(end, boxes, reach):
+                access += length(start, end)
+            else:
+                routed_low += length(start, end)
+        if routed_low:
+            low_trunks.append((microns(block, routed_low), name))
+
+    lines = [
+        f"Clock wire by layer, {level}",
+        f"database {os.path.abspath(path)}",
+        "geometry of the routed wires; no corner or mode applies",
+        f"clock ports {' '.join(ports)}: {counts['trunk']} trunk nets, {counts['leaf']} leaf nets",
+        "trunk: every load is a clock buffer, inverter or clock gate; leaf: any other load",
+        "",
+        f"{'layer':<6} {'trunk_um':>10} {'leaf_um':>10}",
+    ]
+    for layer in layers:
+        trunk = microns(block, totals.get((layer, "trunk"), 0))
+        leaf = microns(block, totals.get((layer, "leaf"), 0))
+        if trunk or leaf:
+            lines.append(f"{layer:<6} {trunk:>10.1f} {leaf:>10.1f}")
+    trunk_total = microns(block, sum(v for (_, kind), v in totals.items() if kind == "trunk"))
+    leaf_total = microns(block, sum(v for (_, kind), v in totals.items() if kind == "leaf"))
+    routed_total = sum(value for value, _ in low_trunks)
+    lines += [
+        f"{'total':<6} {trunk_total:>10.1f} {leaf_total:>10.1f}",
+        "",
+        f"trunk wire below {bottom}: {microns(block, access):.1f} um of pin access "
+        f"(both ends within {access_um:g} um of a pin), {routed_total:.1f} um routed",
+    ]
+    if low_trunks:
+        lines.append(f"trunk nets routed below {bottom}, longest first:")
+        for value, name in sorted(low_trunks, reverse=True)[:40]:
+            lines.append(f"  {name} {value:.2f} um")
+    write_report(report, lines)
+
+    check.expect(counts["trunk"] + counts["leaf"] > 0, "clock nets traced")
+    check.expect(not unrouted, f"{len(unrouted)} clock nets without routed wire {unrouted[:5]}")
+    check.expect(trunk_total + leaf_total > 0, f"{trunk_total + leaf_total:.1f} um of clock wire measured")
+    check.expect(not low_trunks, f"{len(low_trunks)} trunk nets routed below {bottom}, {routed_total:.1f} um")
+    return check.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
