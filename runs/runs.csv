@@ -13,3 +13,5 @@ cre_top-place-4,a236426,cre_top,place,0.070,0.000,0.006,0,,120014,55043,SDFH sca
 cre_slice-place-4,8f7ce85,cre_slice,place,0.055,0.000,-0.010,0,,6745,36581,soft blockages over the bank channels and gaps; density 0.66
 cre_slice-cts-2,8f7ce85,cre_slice,cts,-0.009,,0.000,,,,,macro clock pins on buffers of their own; root buffer at the port; 1284 hold buffers; no chains
 cre_slice-route-1,8f7ce85,cre_slice,final,0.027,0.000,0.005,0,0,4930,38544,signoff figures; chains stitched; 4572 hold buffers; IR 1.51%; shift -0.469 before the 4.5 ns budgets
+cre_slice-route-2,37f7302,cre_slice,final,0.025,0.000,0.001,0,0,4992,39223,signoff figures; denser straps IR 0.56%; 4 port slews over; utilization 53.001%
+cre_top-route-1,f307a8a,cre_top,grt,-0.006,,0.000,1060,,,,slice trunk and rail roots; 11528 hold buffers; global routing congested under slices 3 and 4

@@ -12,14 +12,15 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 
 ![Placed engine top](runs/cre_top-place.png)
 
-![Routed rail slice](runs/cre_slice-final.png)
+![Routed rail slice, cre_slice-route-2](runs/cre_slice-final.png)
 
 The design is **not signed off**. The slice is routed to GDS with its scan
-chains stitched and flushed, and its first whole sign-off run
-(cre_slice-route-1, at 8f7ce85) meets functional setup and hold at every
-corner with no DRC or router marker. Its misses (IR drop at the staging
-macros, port slews, shift budgets) have fixes in the flow that still need a
-whole run. The top is being routed on the routed slice's views. Every open
+chains stitched, and its second whole sign-off run (cre_slice-route-2, flow
+at 37f7302) passes 23 checks with no DRC or router marker. Open at the
+slice: four output ports over the slew limit, the rtl check, utilization
+0.001 points over 53%, and its clock skew share. The top is placed with its
+clock tree, and global routing did not converge under slices 3 and 4
+(cre_top-route-1). Every open
 item is listed in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 0c4f5f9, the last commit that
@@ -43,12 +44,13 @@ abstract and timing models, so they are estimates.
 | top cells at `COLLECTIVES` 8 | planned 15,000, limit 30,000 (1.5 times in logic cells) | 36,491 (34,545 logic) | cre_top-synth-2, 0c4f5f9 |
 | engine cells | planned 215,000 | 280,195 | cre_top-synth-2, 0c4f5f9 |
 | slice placed setup WNS at SS, with scan flops | no worse than -62 ps | +55 ps | cre_slice-place-4, 8f7ce85 |
-| slice routed setup WNS, func, SS | 0 | +27 ps | cre_slice-route-1, 8f7ce85 |
-| slice routed hold WNS, func, FF | 0 | +5 ps | cre_slice-route-1, 8f7ce85 |
-| slice clock latency, skew, slew at SS | 250 ps share, 40 ps share, 60 ps | 271 ps, 74 ps, 32 ps | cre_slice-route-1, 8f7ce85 |
-| slice IR drop | 0.75% | 1.51% | cre_slice-route-1, 8f7ce85 |
+| slice routed setup WNS, func, SS | 0 | +25 ps | cre_slice-route-2, 37f7302 |
+| slice routed hold WNS, FF | 0 | +1 ps | cre_slice-route-2, 37f7302 |
+| slice clock latency, skew, slew at SS | 250 ps share, 40 ps share, 60 ps | 284 ps, 92 ps, 43 ps | cre_slice-route-2, 37f7302 |
+| slice IR drop | 0.75% | 0.56% | cre_slice-route-2, 37f7302 |
+| slice output pins over the 100 ps slew limit | 0 | 4 | cre_slice-route-2, 37f7302 |
 | top placed setup WNS at SS, with scan flops | no worse than -62 ps | +70 ps | cre_top-place-4, a236426 |
-| slice utilization | 53% in the final layout | 52.6% | cre_slice-route-1, 8f7ce85 |
+| slice utilization | 53% in the final layout | 53.001% | cre_slice-route-2, 37f7302 |
 | global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
 | channels between slices | at most 12 um | 8.64 um | cre_top-place-4, a236426 |
 | top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-4, a236426 |
