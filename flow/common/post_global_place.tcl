@@ -12,8 +12,16 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [regsub -all {[\[\]]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $port_buffer ${name}buffer]
-  set port_net [odb::dbNet_create $block ${name}port]
+
+  # Give the port's name to the new net only. Left on the chain's net, it
+  # makes written Verilog join the flop and the buffer to the port.
   $bterm disconnect
+  $net rename ${name}chain
+  set stale [$block findNet [$bterm getName]]
+  if {$stale ne "NULL"} {
+    $stale rename ${name}stale
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net

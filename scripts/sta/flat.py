@@ -132,7 +132,7 @@ def prepare_level(args, level, database, spef_folder, inputs):
 
     # Write the netlist and, unless given, every corner's parasitics
     if current and (spef_folder or all((inputs / f"{level}_{corner}.spef").exists() for corner in args.corners)):
-        say(f"{level}: netlist current in {inputs}")
+        say(f"{level}: netlist and parasitics current in {inputs}")
     else:
         record.unlink(missing_ok=True)
         for old in inputs.glob(f"{level}_*.spef"):
