@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map the register arrays to flops here, one word to a register, before the
+# stock script's memory passes merge words that are written together into
+# wide words. A merged array names its flops by the wide word (the 16-bit
+# timers of slots 4 to 7 became bits of word 1, named like slot 1's), and
+# the comparison with the RTL then pairs registers wrongly.
+yosys proc
+opt_clean
+memory -nowiden
+opt_clean
+
 # Keep every module above the minimum size, so cells keep module names
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
