@@ -39,6 +39,14 @@ if {![info exists ::env(ABSTRACT_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# The flow repairs the output ports to a tighter slew than the limit,
+# because the slice's routed port wires read up to 46 ps more in
+# extraction than in the flow's estimate (rpt_data[4], 146 ps against
+# 100 ps at SS). Sign-off keeps the limit.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_transition 60 [all_outputs]
+}
+
 # Port budgets
 #
 # Rail ports (north edge) face the top's rail ports through one port buffer

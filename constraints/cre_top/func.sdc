@@ -37,6 +37,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The flow repairs the output ports to a tighter slew than the limit,
+# because the slice's routed port wires read up to 46 ps more in
+# extraction than in the flow's estimate (rpt_data[4], 146 ps against
+# 100 ps at SS). Sign-off keeps the limit.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_transition 60 [all_outputs]
+}
+
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_io [at_mean_arrival core_clk]

@@ -16,6 +16,12 @@ estimate_parasitics -placement
 # register nearest the mean clock arrival, then repair against them
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Free the kit's delay cells for this repair. The platform bars every xp
+# cell, the HB delay cells among them, and hold repair then strings one
+# BUFx2 or more onto nearly every scan SI path (4,572 in the slice, 11,528
+# at the top in the first pass).
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
 if {[info exists ::repair_args]} {
   repair_timing_helper {*}$::repair_args
 } else {

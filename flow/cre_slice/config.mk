@@ -49,9 +49,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair margins in ps. Hold inside the slice reads a few ps worse in
-# flat timing with the top than alone.
+# flat timing with the top than alone, and sign-off read FF hold 9 ps
+# below the flow's last figure with a 10 ps margin (+1 ps, cre_slice-route-2).
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Slew and capacitance margins in percent. Sign-off's extraction read port
