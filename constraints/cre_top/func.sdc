@@ -87,6 +87,21 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
+# Scan data
+#
+# A flop's SI pin is read only while scan_en is 1, in shift, which the shift
+# mode times on its 10 ns clock without exceptions. The flow leaves scan_en
+# free here so that the SI paths get their hold repair, and gives their setup
+# the shift clock's eight core_clk cycles, with the hold check on the same
+# edge as before. Sign-off holds scan_en at 0 in this mode.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set si_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $si_pins]} {
+    set_multicycle_path -setup 8 -to $si_pins
+    set_multicycle_path -hold 7 -to $si_pins
+  }
+}
+
 # Resets
 #
 # core_rst_n and apb_rst_n are asserted asynchronously into the reset

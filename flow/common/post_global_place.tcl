@@ -23,6 +23,28 @@ foreach bterm [$block getBTerms] {
   }
   set port_net [odb::dbNet_create $block [$bterm getName]]
   $bterm connect $port_net
+
+  # At the top the chain's last flop sits beside the port, but the buffers
+  # that placement put on the RTL's net from slice 7's scan_out to the port
+  # still run out to slice 7 and back, now behind the last flop (scan_out[7]
+  # 289 ps late before repair and 52 ps after, in the tree stage). Take out
+  # every buffer that feeds nothing but the next one towards the port.
+  if {$::env(DESIGN_NAME) eq "cre_top"} {
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+          || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   lassign [$bterm getFirstPinLocation] found x y

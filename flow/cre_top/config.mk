@@ -10,6 +10,8 @@ SLICE_VIEWS = $(PROJECT_ROOT)/build/cre_slice/views
 LEVEL_LEFS = $(wildcard $(SLICE_VIEWS)/cre_slice.lef)
 LEVEL_SLOW_LIBS = $(wildcard $(SLICE_VIEWS)/cre_slice_SS.lib)
 LEVEL_FAST_LIBS = $(wildcard $(SLICE_VIEWS)/cre_slice_FF.lib)
+# The routed slice's layout, merged into the top's GDS
+LEVEL_GDS = $(wildcard $(PROJECT_ROOT)/build/cre_slice/results/asap7/cre_slice/base/6_final.gds)
 include $(LEVEL_DIR)../common/kit.mk
 
 # Sources
@@ -27,15 +29,20 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # Width: eight slices of 111.024 um with seven channels of 8.64 um, and
 # 0.864 um at each end, make 950.4 um.
 #
-# Height: a 19.98 um strip on the south edge holds the segmenter, the tracker
+# Height: a 29.97 um strip on the south edge holds the segmenter, the tracker
 # centre, the register bank and the APB port below slices 3 and 4, and each
-# rail's share of the tracker and its strip stages below its own slice (about
-# 600 um2 of cells a rail, 5.4 um of strip at 50%). The slices take 126.9 um
-# and a 5.13 um strip on the north edge holds the rail port buffers, so the
-# die is 152.01 um high, 6.25 to 1. The core leaves two rows at the south
-# and north edges, because a rail on the die edge loses its vias.
-export DIE_AREA = 0 0 950.4 152.01
-export CORE_AREA = 0 0.54 950.4 151.47
+# rail's share of the tracker and its strip stages below its own slice. The
+# first pass had a 19.98 um strip (about 600 um2 of cells a rail at 50%), but
+# placed with scan, the tree and 11,528 hold buffers it left global routing
+# with 1,060 horizontal overflows after 25 rounds below slices 3 and 4, where
+# the central fence and two rail fences of about 4,000 cells each share the
+# width of two slices with the host ports (cre_top-route-1). The strip is 37
+# rows taller now. The slices take 126.9 um and a 5.13 um strip on the north
+# edge holds the rail port buffers, so the die is 162.0 um high, 5.9 to 1.
+# The core leaves two rows at the south and north edges, because a rail on
+# the die edge loses its vias.
+export DIE_AREA = 0 0 950.4 162.0
+export CORE_AREA = 0 0.54 950.4 161.46
 export FOOTPRINT_TCL = $(LEVEL_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.864
 export MACRO_ROWS_HALO_Y = 0.54

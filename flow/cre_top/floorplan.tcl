@@ -22,7 +22,7 @@ if {[dict size $slices] != 8} {
 
 # Place the slices in one row in rail order, rail 0 at the west, above the
 # south strip and below the north strip
-set south_strip 19.98
+set south_strip 29.97
 set end_gap 0.864
 set channel 8.64
 dict for {rail inst} $slices {
