@@ -34,8 +34,8 @@ TOP_RESULTS := build/cre_top/results/asap7/cre_top/base
 SLICE_VIEWS := build/cre_slice/views
 
 .PHONY: grade grade-test
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-check slice-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check slice-report top-report pictures
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-check slice-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check slice-report top-report pictures
 .PHONY: cells check-floorplan check-floorplan-test check-constraints-test flow-ci early-inputs
 
 # Grade
@@ -69,6 +69,18 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(call orfs,cre_slice,$(SLICE_RTL),finish)
 
+# Routed-database ECO: the misses that extraction shows after routing are
+# mended on 5_route.odb into 6_1_fill.odb, and the final report and GDS are
+# written again from it
+eco_stage = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco) && \
+  $(call orfs,$(1),$(2),do-6_report do-gds)
+
+slice-eco: $(SLICE_RESULTS)/eco.done
+$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl
+	$(MAKE) --no-print-directory slice-final
+	$(call eco_stage,cre_slice,$(SLICE_RTL))
+	touch $@
+
 # Hold the placed slice to its constraints, macros and grid. The CI run
 # checks after global placement, where cells are not yet legal.
 SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
@@ -78,7 +90,7 @@ slice-check:
 # Abstract and timing views of the finished slice, one session per corner.
 # SLICE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb gives early views of the placed slice.
 SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
-slice-views: $(if $(findstring 6_final,$(SLICE_VIEW_DB)),slice-final,slice-place)
+slice-views: $(if $(findstring 6_final,$(SLICE_VIEW_DB)),slice-eco,slice-place)
 	mkdir -p $(SLICE_VIEWS)
 	@echo "views: cre_slice from $(SLICE_VIEW_DB)"
 	for corner in SS TT FF; do \
@@ -107,6 +119,12 @@ top-route: top-cts
 
 top-final: top-route
 	$(call orfs,cre_top,$(TOP_RTL),finish)
+
+top-eco: $(TOP_RESULTS)/eco.done
+$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl
+	$(MAKE) --no-print-directory top-final
+	$(call eco_stage,cre_top,$(TOP_RTL))
+	touch $@
 
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 top-check:

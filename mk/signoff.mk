@@ -12,10 +12,10 @@ SIGNOFF_OWN_CHECKS := sta-flat sta-clocks clock-layers slvt-share utilization \
 signoff:
 	$(MAKE) -k signoff-slice signoff-top signoff-checks
 
-signoff-slice: slice-final slice-views
+signoff-slice: slice-eco slice-views
 	signoff run signoff/cre_slice.toml -j $(NUM_CORES) --out build/signoff/cre_slice
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/cre_top.toml -j $(NUM_CORES) --out build/signoff/cre_top
 
 signoff-checks:

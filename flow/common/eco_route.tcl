@@ -1,0 +1,196 @@
+# Timing and electrical ECO on a routed level
+#
+# Runs in a flow session (make run RUN_SCRIPT=...) on 5_route.odb and writes
+# 6_1_fill.odb, which the flow's final report and GDS stages then take. The
+# routed wires are extracted with the kit's rules, the misses that the flow's
+# estimates left are read from that extraction, and only those are mended:
+#
+# - an output port whose slew is over the target gets a buffer beside its
+#   pin, so that the long wire is driven from inside the core;
+# - hold misses get delay cells from repair_timing -hold;
+# - setup misses get repair_timing -setup, without buffering.
+#
+# Cells that were placed keep their place: only new cells are legalized.
+# The detailed router, started on a routed block in a new session, did not
+# keep the routed nets: with only the touched nets' wires removed it counted
+# 483,460 violations at 40% of its first pass on the slice. So every signal
+# wire is removed and the whole block is routed again along the global
+# routes, the unchanged nets' routes as they were. With nothing to mend, the
+# routed block passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+proc eco_setting {name default} {
+  if {[env_var_exists_and_non_empty $name]} { return $::env($name) }
+  return $default
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Targets in ps: a margin below the limits, for the difference between this
+# extraction and sign-off's
+set slew_target [expr {[eco_setting ECO_SLEW_TARGET 90]}]
+set hold_margin [expr {[eco_setting ECO_HOLD_MARGIN 8]}]
+set setup_margin [expr {[eco_setting ECO_SETUP_MARGIN 5]}]
+set port_buffer [eco_setting ECO_PORT_BUFFER BUFx6f_ASAP7_75t_L]
+
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_port_slews {target} {
+  set misses {}
+  foreach port [get_ports -filter "direction == output"] {
+    set slew [get_property $port slew_max]
+    if {$slew ne "" && $slew > $target} {
+      lappend misses [list [get_full_name $port] $slew]
+    }
+  }
+  return $misses
+}
+
+proc eco_summary {label target} {
+  set misses [eco_port_slews $target]
+  set worst ""
+  foreach miss $misses {
+    if {$worst eq "" || [lindex $miss 1] > [lindex $worst 1]} { set worst $miss }
+  }
+  utl::info FLW 970 [format "ECO %s: setup %.1f ps, hold %.1f ps, %d output ports over %s ps%s" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] [llength $misses] $target \
+    [expr {$worst eq "" ? "" : [format " (worst %s %.1f ps)" {*}$worst]}]]
+  return $misses
+}
+
+# Connections of every net, to find the nets that the edits touch
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+eco_extract
+set port_misses [eco_summary before $slew_target]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+if {![llength $port_misses] && [sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
+  utl::info FLW 973 "ECO: nothing to mend, the routed block passes through"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# Record what stands before the edits
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+set pins_before [eco_net_pins]
+
+remove_fillers
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# Port buffers. The net that reaches the port takes the port's name again,
+# so that a written netlist joins the port to the buffer only.
+set index 0
+foreach miss $port_misses {
+  set port [lindex $miss 0]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set name [$net getName]
+  $net rename ${name}_eco_in
+  set wire [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] eco_port_buf_$index]
+  $bterm disconnect
+  $bterm connect $wire
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 971 "ECO: $port ([format %.1f [lindex $miss 1]] ps) gets [$buffer getName]"
+  incr index
+}
+global_connect
+
+# Hold, with the kit's delay cells free as in the tree stage
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+}
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
+}
+
+# Legalize the new and resized cells only
+set moved {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    if {[$inst isFixed]} continue
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Count the nets whose pins changed, then remove every signal wire
+set pins_after [eco_net_pins]
+set rerouted 0
+dict for {name names} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} continue
+  incr rerouted
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]]} { incr added }
+}
+utl::info FLW 972 "ECO: $added cells added, $rerouted nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set droute_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var droute_args OR_SEED -or_seed 1
+append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$droute_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract
+eco_summary after $slew_target
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
