@@ -54,3 +54,26 @@ foreach bterm [$block getBTerms] {
 
 # Join the new cells of the stage to VDD and VSS
 global_connect
+
+# The top's fences hold each rail's strip logic below its slice in global
+# placement, which places every region's cells over the whole region. They
+# go now. With them kept, the legalizer piled the cells of rail 5 (in the
+# place stage) and rail 4 (in the tree stage) into a wedge at the west edge
+# of their fences and left the rest empty, and global routing overflowed
+# there (3,715 edges at x = 500-530 and 600-630 um). Repair and clock
+# buffers, which join no group, were also kept out of the fences.
+if {$::env(DESIGN_NAME) eq "cre_top"} {
+  set dropped 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr dropped
+  }
+  utl::info FLW 981 "Dropped $dropped placement fences after global placement"
+}
+

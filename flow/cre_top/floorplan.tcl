@@ -66,10 +66,11 @@ source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 # Fence the strip logic below the slices. Each rail's share (everything under
 # g_rail[r] but the slice) is held below its own slice, and the central logic
 # below slices 3 and 4, in front of the host ports. OpenROAD treats every
-# region as a fence that other cells may not enter, and repair and clock
-# buffers join no group, so each fence stops 2.7 um short of the slice halo
-# and 2.16 um inside the slice's sides. Those rows, the channels and the north
-# strip stay free for the buffers, next to their loads.
+# region as a fence that other cells may not enter, so each fence stops
+# 2.7 um short of the slice halo and 2.16 um inside the slice's sides, which
+# leaves those rows, the channels and the north strip to the trunk and the
+# port buffers. The fences serve global placement only and are dropped after
+# it (flow/common/post_global_place.tcl).
 proc fence {name box members} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]

@@ -9,6 +9,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Estimate clock wires on the lowest trunk layer of the grade
 source $::env(GRADE_DIR)/clock_layers.tcl
 set_wire_rc -clock -layer [lindex $::clock_trunk_layers(cre_top) 0]
-
-# New cells join the strip fence that they are put in
-source $::env(PROJECT_ROOT)/flow/common/fences.tcl
