@@ -3,6 +3,9 @@
 include = ["signoff/cre_top.limits.toml", "signoff/cre_top.coverage.toml"]
 design = "designs/cre_top.json"
 
+# The top holds eight hardened slices and about 80,000 cells of its own
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_top/func.sdc"]

@@ -190,7 +190,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract
-eco_summary after $slew_target
+# Write the block before extracting it: extraction drops the router's patch
+# wires, and a block written after it broke M2 minimum area 13,872 times
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_extract
+eco_summary after $slew_target
