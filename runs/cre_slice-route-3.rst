@@ -66,3 +66,33 @@ setup +13.8 ps (func, SS), hold +13.0 ps, clock latency 283 ps, skew
 utilization 1.26 points over route-2's; a core about 2.2 um taller holds
 it under 53%, which moves the top's floorplan too and waits for the next
 pass.
+
+Sign-off after the ECO
+----------------------
+
+With the block written before extraction, the ECO ran again (same eight
+port buffers, no hold or setup edit, router clean), and the whole sign-off
+run passed (``runs/cre_slice-signoff-4.txt``, flow at 9202f35):
+
+.. code-block:: text
+
+   SIGNOFF PASS cre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ============  ==========  ==========
+figure                      limit         route 2     route 3
+==========================  ============  ==========  ==========
+setup WNS, func, SS         0             +25 ps      +13.8 ps
+hold WNS                    0             +1 ps       +13.0 ps
+clock latency, SS           250 ps share  284 ps      283 ps
+clock skew                  40 ps share   92 ps       103 ps
+clock slew                  60 ps         43 ps       40 ps
+utilization (own check)     53%           53.001%     54.26%
+IR drop                     0.75%         0.56%       0.55%
+output pins over 100 ps     0             4           0
+router and DRC markers      0             0           0
+rtl check                   pass          428 differ  pass
+==========================  ============  ==========  ==========
+
+The project's own checks on this slice: SLVT 14.0% of cells, utilization
+54.26% (fails), 146.7 um of trunk wire routed below M5 on 36 nets (fails),
+no control output unknown after reset, 4 of 4 chains flushed.
