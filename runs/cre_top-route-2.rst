@@ -75,5 +75,57 @@ Result
    global route stage  worst slack max 13.21, min 10.00 (ps, flow estimate)
    [INFO RSZ-0032] Inserted 81 hold buffers.
 
-Global routing converged in the global-route stage (5.5 minutes). Detailed
-routing, GDS and sign-off follow in cre_top-route-3.
+Global routing converged in the global-route stage (5.5 minutes).
+Detailed routing took 75 minutes on 8 threads and left no marker:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The GDS merges the slice's GDS of cre_slice-route-3 (after its ECO). The
+ECO stage was not run on the top in this pass: its routing again would
+have taken another 75 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/cre_top.toml --record`` in full (excerpt in
+``runs/cre_top-signoff-1.txt``). Passed: lock, design, bench, coverage,
+mutants, size, placement, grid, macros, parasitics, corners, equiv, power,
+routing, lvs, ir, exceptions, constrained, sdc. Open, each with its figure in
+``signoff/pending``:
+
+.. code-block:: text
+
+   gatesim     0 of 20: cre_report_queue.sv:91 assertion in g_rail[7] (synthesis netlist), g_rail[1] (final)
+   rtl         12 differences from the RTL in 64 random runs: cpl_data[20..23], [56] and 7 more, in cycle 0
+   slack       shift hold -0.384 ns, u_apb_port/req_addr[10] to u_reg_bank/addr[10]; removal -0.075 ns on core_rst_n;
+               output hold -0.225 ns, apb_prdata[24] to scan_out[3]
+   electrical  24 pins over 100 ps at SS, worst g_rail[0].u_slice/scan_in[0] 0.751 ns
+   clocks      port skew 71 ps against 62.5 ps on 2 of 250 port registers
+   crossings   u_apb_port.apb_prdata[24] (apb_clk) to scan_out[3] (core_clk), unlisted
+   structure   120 constant outputs and 72 unread inputs not yet listed under [[allow]]
+
+Own checks across the hierarchy (``make sta-flat sta-clocks clock-layers
+slvt-share utilization xcheck-top scan-flush-top``):
+
+.. code-block:: text
+
+   SS func: core_clk insertion 652.9 ps at g_rail[4].u_slice/u_staging/g_bank[1].u_lo/u_macro/wclk is over the 600 ps limit
+   SS func: core_clk skew 214.6 ps ... is over the 100 ps limit
+   SS func: 288 clock pins over the 60 ps transition limit, worst 83.4 ps
+   FF func: hold slack -12.4 ps on 293 endpoints, worst at g_rail[6].u_slice/u_slot_table/time_left[3][14]$_DFFE_PP_/D
+   clock_layers: FAIL 45 trunk nets routed below M5, 183.0 um
+   slvt_share: PASS engine (top + 8 slices): 49457 of 369392 cells SLVT, 13.4% against 28%
+   xcheck: PASS cre_top
+   scan flush: 8 of 8 chains pass, 396 s in all
+
+Next
+----
+
+The gate-level failure and the cpl_data differences come first, since they
+may be real. Then hold in shift mode on the APB request words, buffers on
+the slices' scan inputs (the ECO stage on the top), and the clock: the
+slice trunk's repeaters and the rail roots bring the slices' macros to
+653 ps, so the trunk needs fewer, stronger stages or the slice a shorter
+tree.

@@ -10,18 +10,21 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions) applied by a build script.
 
-![Placed engine top](runs/cre_top-place.png)
+![Routed engine top, cre_top-route-2](runs/cre_top-final.png)
 
-![Routed rail slice, cre_slice-route-2](runs/cre_slice-final.png)
+![Routed rail slice, cre_slice-route-3](runs/cre_slice-final.png)
 
-The design is **not signed off**. The slice is routed to GDS with its scan
-chains stitched, and its second whole sign-off run (cre_slice-route-2, flow
-at 37f7302) passes 23 checks with no DRC or router marker. Open at the
-slice: four output ports over the slew limit, the rtl check, utilization
-0.001 points over 53%, and its clock skew share. The top is placed with its
-clock tree, and global routing did not converge under slices 3 and 4
-(cre_top-route-1). Every open
-item is listed in `signoff/pending`.
+The design is **not signed off** as a whole. The rail slice is: its whole
+sign-off run on the routed slice after the ECO stage ends in `SIGNOFF PASS`
+(cre_slice-route-3, flow at 9202f35, `runs/cre_slice-signoff-4.txt`). The
+top is routed to GDS with no router marker (cre_top-route-2), and its whole
+sign-off run leaves open the gate-level benches, the rtl comparison, shift
+mode hold on the APB request words, port slews on the slices' scan inputs,
+one unlisted crossing at the end of scan chain 3, a port skew and the
+structure allowances; every open item is listed with its figure in
+`signoff/pending`. The project's own checks across the hierarchy fail on
+insertion delay (653 ps), skew (215 ps), clock transition, clock wire below
+M5 and slice utilization (54.26%).
 
 RTL freeze: the RTL is frozen at commit 0c4f5f9, the last commit that
 changed `rtl/`. Coverage reaches 100% of lines and branches at both levels
@@ -44,23 +47,32 @@ abstract and timing models, so they are estimates.
 | top cells at `COLLECTIVES` 8 | planned 15,000, limit 30,000 (1.5 times in logic cells) | 36,491 (34,545 logic) | cre_top-synth-2, 0c4f5f9 |
 | engine cells | planned 215,000 | 280,195 | cre_top-synth-2, 0c4f5f9 |
 | slice placed setup WNS at SS, with scan flops | no worse than -62 ps | +55 ps | cre_slice-place-4, 8f7ce85 |
-| slice routed setup WNS, func, SS | 0 | +25 ps | cre_slice-route-2, 37f7302 |
-| slice routed hold WNS, FF | 0 | +1 ps | cre_slice-route-2, 37f7302 |
-| slice clock latency, skew, slew at SS | 250 ps share, 40 ps share, 60 ps | 284 ps, 92 ps, 43 ps | cre_slice-route-2, 37f7302 |
-| slice IR drop | 0.75% | 0.56% | cre_slice-route-2, 37f7302 |
-| slice output pins over the 100 ps slew limit | 0 | 4 | cre_slice-route-2, 37f7302 |
+| slice routed setup WNS, func, SS | 0 | +13.8 ps | cre_slice-route-3, 9202f35 |
+| slice routed hold WNS, FF | 0 | +13.0 ps | cre_slice-route-3, 9202f35 |
+| slice clock latency, skew, slew at SS | 250 ps share, 40 ps share, 60 ps | 283 ps, 103 ps, 40 ps | cre_slice-route-3, 9202f35 |
+| slice IR drop | 0.75% | 0.55% | cre_slice-route-3, 9202f35 |
+| slice output pins over the 100 ps slew limit | 0 | 0 (8 mended by the ECO stage) | cre_slice-route-3, 9202f35 |
 | top placed setup WNS at SS, with scan flops | no worse than -62 ps | +70 ps | cre_top-place-4, a236426 |
-| slice utilization | 53% in the final layout | 53.001% | cre_slice-route-2, 37f7302 |
+| slice utilization | 53% in the final layout | 54.26% | cre_slice-route-3, 9202f35 |
 | global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
-| channels between slices | at most 12 um | 8.64 um | cre_top-place-4, a236426 |
-| top outline | about 6:1 | 950.4 um by 152.01 um, 6.25:1 | cre_top-place-4, a236426 |
-| SLVT share | at most 28% | 23.8% of slice cells, 17.8% of top cells | cre_slice-place-2, cre_top-synth-2 |
+| channels between slices | at most 12 um | 8.64 um | own check, cre_top-route-2 |
+| top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
+| SLVT share | at most 28% | 14.0% of slice cells, 9.9% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-2 |
+| top global-route overflow | 0 | 0 after 10 rounds | cre_top-route-2, 5ec2aad |
+| top router markers | 0 | 0 | cre_top-route-2, 5ec2aad |
+| clock insertion across the hierarchy, SS | at most 600 ps | 653 ps | own check, cre_slice-route-3 with cre_top-route-2 |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 168 / 142 ps | own check, same run |
+| clock pins over 60 ps, SS | 0 | 288 (worst 83.4 ps) | own check, same run |
+| flat func hold WNS, FF | 0 | -12.4 ps on 293 endpoints | own check, same run |
+| trunk clock wire below M5 | 0 | slice 146.7 um, top 183.0 um | own check, same run |
+| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, same run |
+| control outputs unknown after reset | 0 | 0 at both levels | own check, same run |
 | mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
 | mutants caught, top | 85% and 70% in control logic | 97% and 95% | sign-off `mutants` in CI, 44d28e3 |
 
-Open against the targets: the routed top, timing across the hierarchy, the
-clock-layer report, the SLVT share of the final netlists and the four-state
-simulation. The project's own scripts for them are run by `make signoff`.
+Open against the targets: the top's sign-off items and the own checks
+across the hierarchy listed above, each with its figure in `signoff/pending`.
+The project's own scripts are run by `make signoff`.
 
 The engine is 30% over its planned 215,000 cells, with `COLLECTIVES` at its
 smallest accepted value of 8 (cre_top-synth-2). The slices alone synthesise
@@ -102,6 +114,7 @@ Debian's `rumur`, which it installs when missing.
 | `make cells` | cells per level and module |
 | `make model` | runs the Murphi models (outside CI) |
 | `make slice-final`, `make top-final` | a level to GDS |
+| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, port buffers and hold or setup repair where extraction shows a miss, routing again, final report and GDS |
 | `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
 | `make signoff` | rebuilds both levels, runs the signoff command on each and the project's own checks (hours, outside CI) |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
