@@ -92,8 +92,11 @@ Sign-off
 ``signoff run signoff/cre_top.toml --record`` in full (excerpt in
 ``runs/cre_top-signoff-1.txt``). Passed: lock, design, bench, coverage,
 mutants, size, placement, grid, macros, parasitics, corners, equiv, power,
-routing, lvs, ir, exceptions, constrained, sdc. Open, each with its figure in
-``signoff/pending``:
+routing, lvs, ir, drc, goals, exceptions, constrained, sdc, and levels in a
+run of its own once the slice's whole run had passed on the same GDS.
+Func setup +9.0 ps at SS, func hold +3.2 ps at FF, IR drop 0.22%, clock
+latency 476 ps and skew 136 ps over the top's own registers. Open, each with
+its figure in ``signoff/pending``:
 
 .. code-block:: text
 
