@@ -287,8 +287,10 @@ Top
 Eight slices with seven channels of 12 um, a 20 um south strip and a 5 um
 north strip give a top of about 832 um by 139 um, about 6:1, with the first
 estimate of the slice. With the slice's own outline the die is 950.4 um by
-152.01 um (6.25:1), with channels of 8.64 um and a south strip of about
-20 um. The core starts and ends two rows inside the die, so that the first
+162.0 um (5.9:1), with channels of 8.64 um and a south strip of 29.97 um;
+a 20 um strip did not route once scan, the tree and hold buffers were in
+(cre_top-route-1). The strip's fences hold each rail's logic below its slice
+in global placement and are dropped after it. The core starts and ends two rows inside the die, so that the first
 and last supply rails lie wholly inside it. The slices sit in
 one row, rail 0 at the west. Each rail's ports sit on the north edge directly
 above the matching slice pins, with only a port buffer between. The
