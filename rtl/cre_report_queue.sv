@@ -85,9 +85,17 @@ module cre_report_queue (
 
   // Checks
   // Only the drain pushes without room, one report at most, so the queue
-  // can never take more than it holds.
+  // can never take more than it holds. They hold from the first reset on:
+  // rst_n is synchronous, and in the engine it reaches the slice through
+  // the top's reset pipeline, so the queue runs from its power-up state
+  // for a few cycles before its first reset. The flag exists only for the
+  // checks; synthesis drops it, since nothing reads it.
+  bit checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (5'(count) + 5'(push_count) - 5'(pop) <= 5'd8);
       assert (room || !(release_valid || ingress_valid || descriptor_valid));
     end
