@@ -155,13 +155,20 @@ module cre_tracker #(
     end
   end
 
+  // Only the record's fields are held. Its reserved bits, [23:20] and
+  // [63:56], are constant 0 (Interface, completion record): as flops they
+  // would start at their power-up value and read it until the first record.
+  logic [51:0] cpl_fields;
+
   always_ff @(posedge core_clk) begin
     if (record_taken) begin
-      cpl_data <= record_data;
+      cpl_fields <= {record_data[55:24], record_data[19:0]};
     end else if (pick != '0) begin
-      cpl_data <= entry_record;
+      cpl_fields <= {entry_record[55:24], entry_record[19:0]};
     end
   end
+
+  assign cpl_data = {8'd0, cpl_fields[51:20], 4'd0, cpl_fields[19:0]};
 
   assign cpl_valid = output_full && rst_n;
 
