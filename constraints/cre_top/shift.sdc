@@ -44,8 +44,8 @@ set apb_io [at_mean_arrival apb_clk]
 # Both clocks come from the tester in shift, in phase, and the chain crosses
 # from the core flops to the APB flops through a lockup latch, so the two
 # clocks are timed together here.
-set apb_ports [get_ports -filter "direction == input" {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set core_inputs [get_ports -filter "direction == input" {rail* desc_* cpl_* scan_* core_rst_n}]
+set apb_ports [get_ports -filter "direction == input" {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set core_inputs [get_ports -filter "direction == input" {rail* desc_* cpl_* scan_*}]
 set_input_delay {*}$core_io -max 4500 $core_inputs
 set_input_delay {*}$core_io -min 0 $core_inputs
 set_input_delay {*}$apb_io -max 4500 $apb_ports
@@ -57,3 +57,26 @@ set_output_delay {*}$core_io -max 4500 $core_outputs
 set_output_delay {*}$core_io -min 0 $core_outputs
 set_output_delay {*}$apb_io -max 4500 $apb_outputs
 set_output_delay {*}$apb_io -min 0 $apb_outputs
+
+# Resets
+#
+# core_rst_n and apb_rst_n are asynchronous in this mode too: asserted into
+# the reset synchronizers of both domains and released through them. As in
+# the functional mode, bound the wire to one core_clk period and drop the
+# hold (removal) check, which the synchronizers make meaningless.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# APB request crossing
+#
+# The APB port's request toggle, address, write data and write flag reach
+# the register bank's D pins in the core domain. With both clocks timed
+# together here, these D paths read as same-phase paths, though the request
+# is held stable until its toggle has passed the bank's two-stage
+# synchronizer, and in shift every flop takes SI (scan_en is held at 1), so
+# no D pin is read. Give them the crossing's bound of the functional mode
+# and drop their hold check. Scan paths leave the APB flops only for other
+# APB flops and the lockup latch on apb_clk, so they keep every check.
+set apb_request [get_cells {u_apb_port/req$* u_apb_port/req_*}]
+set_max_delay 1250 -ignore_clock_latency -from $apb_request -to [get_clocks core_clk]
+set_false_path -hold -from $apb_request -to [get_clocks core_clk]
