@@ -1,6 +1,9 @@
 # Scan chain stitching
 
-namespace eval ::scan_stitch {}
+namespace eval ::scan_stitch {
+  # Core flops that close a chain after its APB segment
+  variable tail_size 8
+}
 
 # Find the driving pin or input port of a net
 proc ::scan_stitch::driver {net} {
@@ -464,12 +467,26 @@ if {$level eq "cre_slice"} {
     set output [dict get $scan_out $index]
     set end_point [::scan_stitch::centre $output]
     set apb_segment {}
+    set tail {}
+    set core_items [lindex $bands $index]
     if {$index == $apb_chain && [llength $apb]} {
+      # The chain leaves the APB segment for a short tail of core flops
+      # beside the port, so that scan_out stays on core_clk in every mode
+      # and no APB flop drives a port timed on core_clk.
+      lassign $end_point port_x port_y
+      set by_distance [lsort -integer -index 0 [lmap item $core_items {
+        list [expr {abs([lindex $item 1] - $port_x) + abs([lindex $item 2] - $port_y)}] $item
+      }]]
+      set tail_size [expr {min($::scan_stitch::tail_size, [llength $core_items] - 1)}]
+      set tail [lmap entry [lrange $by_distance 0 [expr {$tail_size - 1}]] {lindex $entry 1}]
+      set core_items [lmap entry [lrange $by_distance $tail_size end] {lindex $entry 1}]
       set west [lindex [lsort -integer -index 1 $apb] 0 1]
       set apb_segment [::scan_stitch::order $apb [list [expr {$west - 1}] [lindex $end_point 1]] $end_point 0 $band]
+      set apb_end [lrange [lindex $apb_segment end] 1 2]
+      set tail [::scan_stitch::order $tail $apb_end $end_point 0 $band]
       set end_point [lrange [lindex $apb_segment 0] 1 2]
     }
-    set segment [::scan_stitch::order [lindex $bands $index] $exit_point $end_point 0 $band]
+    set segment [::scan_stitch::order $core_items $exit_point $end_point 0 $band]
     set segment [::scan_stitch::guard_ends $segment 0 [expr {![llength $apb_segment]}]]
 
     # Break the net from the slice to the port and put the segment in it
@@ -485,7 +502,7 @@ if {$level eq "cre_slice"} {
     # The latch opens while that clock is low, so the APB flops take the
     # core flop's data one edge later, with half a cycle of hold margin.
     if {[llength $apb_segment]} {
-      set apb_segment [::scan_stitch::guard_ends $apb_segment 1 1]
+      set apb_segment [::scan_stitch::guard_ends $apb_segment 1 0]
       set launch [lindex $segment end 0]
       set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
@@ -494,6 +511,17 @@ if {$level eq "cre_slice"} {
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       set last [::scan_stitch::chain $last [concat [list [list $latch]] $apb_segment]]
+
+      # Back to core_clk for the tail through a second lockup latch, on the
+      # last APB flop's clock and open while it is low
+      set tail [::scan_stitch::guard_ends $tail 1 1]
+      set launch [lindex $apb_segment end 0]
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_core"]
+      lassign [lrange [lindex $tail 0] 1 2] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set last [::scan_stitch::chain $last [concat [list [list $latch]] $tail]]
     }
     ::scan_stitch::move_loads $sink $last ""
     odb::dbNet_destroy $sink
