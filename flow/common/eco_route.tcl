@@ -8,7 +8,12 @@
 # - an output port whose slew is over the target gets a buffer beside its
 #   pin, so that the long wire is driven from inside the core;
 # - hold misses get delay cells from repair_timing -hold;
-# - setup misses get repair_timing -setup, without buffering.
+# - setup misses get repair_timing -setup, without buffering;
+# - where PORT_SKEW_CLOCKS names clocks, a port register that the clock
+#   reaches early by more than PORT_SKEW_TARGET_PS gets delay buffers on its
+#   clock pin (flow/common/port_skew.tcl), ahead of the timing repair;
+# - where ECO_REPAIR_DESIGN is 1, slew and capacitance misses anywhere get
+#   repair_design.
 #
 # Cells that were placed keep their place: only new cells are legalized.
 # The detailed router, started on a routed block in a new session, did not
@@ -87,8 +92,25 @@ proc eco_net_pins {} {
 
 eco_extract
 set port_misses [eco_summary before $slew_target]
+set skew_clocks [eco_setting PORT_SKEW_CLOCKS ""]
+set skew_target [eco_setting PORT_SKEW_TARGET_PS 40]
+set skew_misses 0
+if {[llength $skew_clocks]} {
+  source $::env(PROJECT_ROOT)/flow/common/port_skew.tcl
+  foreach clock $skew_clocks {
+    incr skew_misses [::port_skew::balance $clock $skew_target 1]
+  }
+}
+set slew_misses 0
+set cap_misses 0
+if {[eco_setting ECO_REPAIR_DESIGN 0]} {
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+}
+utl::info FLW 974 "ECO before: $skew_misses early port registers, $slew_misses slew and $cap_misses capacitance misses"
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
-if {![llength $port_misses] && [sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
+if {![llength $port_misses] && !$skew_misses && !$slew_misses && !$cap_misses
+    && [sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
   utl::info FLW 973 "ECO: nothing to mend, the routed block passes through"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -136,6 +158,16 @@ foreach miss $port_misses {
   incr index
 }
 global_connect
+
+# Port registers to the mean clock arrival, then slew and capacitance
+if {$skew_misses} {
+  foreach clock $skew_clocks {
+    ::port_skew::balance $clock $skew_target 0
+  }
+}
+if {$slew_misses || $cap_misses} {
+  repair_design -verbose
+}
 
 # Hold, with the kit's delay cells free as in the tree stage
 if {[sta::worst_slack -min] < $hold_margin} {

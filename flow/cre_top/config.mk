@@ -67,3 +67,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing and ECO
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl
+# Timing repair on global routes keeps the buffers that slew repair put on
+# long nets (flow/cre_top/eco.tcl says why)
+export SKIP_BUFFER_REMOVAL = 1
+# The routed-block ECO holds the port registers to the mean clock arrival
+export PORT_SKEW_CLOCKS = core_clk
+export PORT_SKEW_TARGET_PS = 40
+# and repairs slew and capacitance misses that extraction shows anywhere
+export ECO_REPAIR_DESIGN = 1
