@@ -13,7 +13,11 @@
 #   reaches early by more than PORT_SKEW_TARGET_PS gets delay buffers on its
 #   clock pin (flow/common/port_skew.tcl), ahead of the timing repair;
 # - where ECO_REPAIR_DESIGN is 1, slew and capacitance misses anywhere get
-#   repair_design.
+#   repair_design;
+# - where ECO_MACRO_HOLD_PS is set, paths captured at the hardened blocks'
+#   clock pins are repaired for hold against that uncertainty in place of
+#   the clock's, since the blocks' timing models read hold into them better
+#   than flat timing does.
 #
 # Cells that were placed keep their place: only new cells are legalized.
 # The detailed router, started on a routed block in a new session, did not
@@ -91,6 +95,27 @@ proc eco_net_pins {} {
 }
 
 eco_extract
+
+# Hold margin into the hardened blocks. The top's own flat timing of the
+# routed levels read -12.4 ps of FF hold from the top's slot_timeout stage
+# into a slice flop where the slice's model read +3.2 ps (the last pass).
+set macro_hold [eco_setting ECO_MACRO_HOLD_PS ""]
+if {$macro_hold ne ""} {
+  set macro_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [sta::find_pin "[$inst getName]/[eco_setting ECO_MACRO_CLOCK_PIN core_clk]"]
+    if {$pin ne "NULL"} {
+      lappend macro_clock_pins $pin
+    }
+  }
+  if {![llength $macro_clock_pins]} {
+    utl::error FLW 978 "ECO_MACRO_HOLD_PS is set, but no hardened block has a clock pin"
+  }
+  set_clock_uncertainty -hold $macro_hold $macro_clock_pins
+  utl::info FLW 979 "ECO: hold uncertainty $macro_hold ps at [llength $macro_clock_pins] block clock pins"
+}
+
 set port_misses [eco_summary before $slew_target]
 set skew_clocks [eco_setting PORT_SKEW_CLOCKS ""]
 set skew_target [eco_setting PORT_SKEW_TARGET_PS 40]

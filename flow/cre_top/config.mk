@@ -75,3 +75,7 @@ export PORT_SKEW_CLOCKS = core_clk
 export PORT_SKEW_TARGET_PS = 40
 # and repairs slew and capacitance misses that extraction shows anywhere
 export ECO_REPAIR_DESIGN = 1
+# and repairs hold into the slices against 26 ps in place of the clock's
+# 8 ps: flat timing of the last pass read 15.6 ps less hold into a slice flop
+# than the slice's model did (flow/common/eco_route.tcl)
+export ECO_MACRO_HOLD_PS = 26
