@@ -329,7 +329,12 @@ Scan
 ----
 
 Each slice has four chains and the top eight. Top chain ``c`` (0 to 3) runs
-through chain ``c`` of slices 0 to 3, and chain ``c + 4`` through slices 4 to
-7, then through its share of the top's own flops. The APB-domain flops sit on
-their own chain segment behind a lockup latch. No chain ends on a
-synchronizer's first stage.
+through chain ``c`` of slices 3 down to 0, and chain ``c + 4`` through slices
+4 up to 7, then through its share of the top's own flops back to the ports.
+Each chain thus enters its first slice beside the scan ports in the middle of
+the south edge; entering at slice 0 took a 470 um wire from ``scan_in`` to
+slice 0, 80 ps short of the functional clock's setup. The APB-domain flops sit on
+their own segment of chain 3 behind a lockup latch on ``core_clk``, and the
+chain returns to ``core_clk`` through a second lockup latch on ``apb_clk`` for
+its last eight flops, so every ``scan_out`` port is driven from ``core_clk``.
+No chain ends on a synchronizer's first stage.

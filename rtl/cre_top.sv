@@ -500,12 +500,14 @@ module cre_top #(
     .entries_taken(entries_taken)
   );
 
-  // Scan chains through slices 0 to 3 and 4 to 7
+  // Scan chains through slices 3 down to 0 and 4 up to 7, so that each
+  // chain enters its first slice beside the ports in the middle of the south
+  // edge and leaves its last slice at the end of the die
   logic [7:0][3:0] slice_scan_in;
   logic [7:0][3:0] slice_scan_out;
 
-  assign slice_scan_in = {slice_scan_out[6:4], scan_in[7:4], slice_scan_out[2:0], scan_in[3:0]};
-  assign scan_out = {slice_scan_out[7], slice_scan_out[3]};
+  assign slice_scan_in = {slice_scan_out[6:4], scan_in[7:4], scan_in[3:0], slice_scan_out[3:1]};
+  assign scan_out = {slice_scan_out[7], slice_scan_out[0]};
 
   // Rail strips
   for (genvar R = 0; R < 8; R++) begin : g_rail

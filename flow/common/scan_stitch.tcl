@@ -452,8 +452,10 @@ if {$level eq "cre_slice"} {
   set surplus [expr {[llength $core] - [::tcl::mathop::+ {*}$sizes]}]
   lset sizes end [expr {[lindex $sizes end] + $surplus}]
 
-  # Cut each half of the strip into bands, highest first. West chains leave
-  # slice 3 and east chains slice 7.
+  # Cut each half of the strip into bands, highest first. West chains run
+  # through slices 3 down to 0 and leave slice 0, east chains run through
+  # slices 4 up to 7 and leave slice 7 (rtl/cre_top.sv), so each chain's own
+  # flops lead it back from the end of the die to the ports in the middle.
   set halves [::scan_stitch::split_by $core 1 \
     [list [::tcl::mathop::+ {*}[lrange $sizes 0 [expr {$per_slice - 1}]]] [::tcl::mathop::+ {*}[lrange $sizes $per_slice end]]] 0]
   set bands [concat \
@@ -461,7 +463,7 @@ if {$level eq "cre_slice"} {
     [::scan_stitch::split_by [lindex $halves 1] 2 [lrange $sizes $per_slice end] 1]]
 
   for {set index 0} {$index < $chains} {incr index} {
-    set slice [dict get $blocks [expr {$index < $per_slice ? $per_slice - 1 : 2 * $per_slice - 1}]]
+    set slice [dict get $blocks [expr {$index < $per_slice ? 0 : 2 * $per_slice - 1}]]
     set exit [$slice findITerm "scan_out\[[expr {$index % $per_slice}]\]"]
     set exit_point [::scan_stitch::centre $exit]
     set output [dict get $scan_out $index]
