@@ -26,11 +26,20 @@ structure allowances; every open item is listed with its figure in
 insertion delay (653 ps), skew (215 ps), clock transition, clock wire below
 M5 and slice utilization (54.26%).
 
-RTL freeze: the RTL is frozen at commit 0c4f5f9, the last commit that
-changed `rtl/`. Coverage reaches 100% of lines and branches at both levels
-with two excluded default arms (sign-off `coverage`, c5aa903). Later RTL
-changes need a reason from a report, a review or a failing test, named in
-the commit.
+RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
+lines and branches at both levels with two excluded default arms (sign-off
+`coverage`, c5aa903). Later RTL changes need a reason from a report, a
+review or a failing test, named in the commit. Three have been made, each
+from a sign-off report of the routed top:
+
+- 43f8d67: the report queue's checks are armed by the slice's first reset,
+  since in the engine the slice runs a few cycles from its power-up state
+  before the top's reset pipeline reaches it (every top gate-level run
+  failed on them). The slice's synthesis netlist is unchanged.
+- eb5ab6b: the completion record's reserved bits are constants, not flops
+  (the top's rtl comparison differed on them in cycle 0).
+- ea37d3d: the west scan chains run from slice 3 down to slice 0, so that
+  no scan input crosses half the die in the functional mode's one cycle.
 
 ## Targets and results
 
@@ -108,13 +117,13 @@ Debian's `rumur`, which it installs when missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, adder unit test, both levels' benches and the slice's mutants through sign-off, the slice flow through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: reference model tests, adder unit test, both levels' benches and mutants through sign-off, the slice flow through global placement with its checks, and `signoff run --early` on both levels |
 | `make grade` | writes the graded views under `build/grade` |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make cells` | cells per level and module |
 | `make model` | runs the Murphi models (outside CI) |
 | `make slice-final`, `make top-final` | a level to GDS |
-| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, port buffers and hold or setup repair where extraction shows a miss, routing again, final report and GDS |
+| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, slew repair and hold repair into the slices against a 26 ps margin; routing again, final report and GDS |
 | `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
 | `make signoff` | rebuilds both levels, runs the signoff command on each and the project's own checks (hours, outside CI) |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
