@@ -17,3 +17,4 @@ cre_slice-route-2,37f7302,cre_slice,final,0.025,0.000,0.001,0,0,4992,39223,signo
 cre_top-route-1,f307a8a,cre_top,grt,-0.006,,0.000,1060,,,,slice trunk and rail roots; 11528 hold buffers; global routing congested under slices 3 and 4
 cre_slice-route-3,9202f35,cre_slice,final,0.014,0.000,0.013,0,0,5167,39472,signoff figures after the ECO stage; SIGNOFF PASS; 8 port buffers; 2188 hold buffers with HB cells at 20 ps; utilization 54.26%
 cre_top-route-2,5ec2aad,cre_top,final,0.009,,-0.384,0,0,8007,53616,29.97 um strip; fences dropped after global placement; tree below the slice trunk; 4849 hold buffers; router clean; sign-off open (see pending)
+cre_top-route-3,ea37d3d,cre_top,final,-0.055,-0.091,0.009,0,0,8105,,signoff figures after the ECO stage; west chains from slice 3; chain 3 ends on core flops; 28 clock delay buffers on early port registers; 1811 hold cells; IR and setup on 4 rail ports open (see pending)
