@@ -10,21 +10,25 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions) applied by a build script.
 
-![Routed engine top, cre_top-route-2](runs/cre_top-final.png)
+![Routed engine top after the ECO stage, cre_top-route-3](runs/cre_top-final.png)
 
 ![Routed rail slice, cre_slice-route-3](runs/cre_slice-final.png)
 
 The design is **not signed off** as a whole. The rail slice is: its whole
 sign-off run on the routed slice after the ECO stage ends in `SIGNOFF PASS`
-(cre_slice-route-3, flow at 9202f35, `runs/cre_slice-signoff-4.txt`). The
-top is routed to GDS with no router marker (cre_top-route-2), and its whole
-sign-off run leaves open the gate-level benches, the rtl comparison, shift
-mode hold on the APB request words, port slews on the slices' scan inputs,
-one unlisted crossing at the end of scan chain 3, a port skew and the
-structure allowances; every open item is listed with its figure in
-`signoff/pending`. The project's own checks across the hierarchy fail on
-insertion delay (653 ps), skew (215 ps), clock transition, clock wire below
-M5 and slice utilization (54.26%).
+(cre_slice-route-3, run again against the RTL of 43f8d67,
+`runs/cre_slice-signoff-5.txt`). The top is routed to GDS with no router
+marker and mended by the ECO stage (cre_top-route-3). Its whole sign-off
+run passes 21 checks, among them gate-level simulation, the rtl and equiv
+comparisons, crossings, clocks, drc, lvs and every hold check
+(`runs/cre_top-signoff-2.txt`), and leaves three open: functional setup of
+-55.4 ps on four rail ports' paths into the slices, 24 pins over the
+100 ps slew limit at SS, and static IR drop of 1.88% and 2.74% against the
+top's 1.75% share now that the slices' power is counted. Every open item is
+listed with its figure in `signoff/pending`. The project's own checks across
+the hierarchy failed on the previous top (cre_top-route-2) on insertion
+delay, skew, clock transition, clock wire below M5, flat hold and slice
+utilization (54.26%).
 
 RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
 lines and branches at both levels with two excluded default arms (sign-off
@@ -67,8 +71,13 @@ abstract and timing models, so they are estimates.
 | channels between slices | at most 12 um | 8.64 um | own check, cre_top-route-2 |
 | top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
 | SLVT share | at most 28% | 14.0% of slice cells, 9.9% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-2 |
-| top global-route overflow | 0 | 0 after 10 rounds | cre_top-route-2, 5ec2aad |
-| top router markers | 0 | 0 | cre_top-route-2, 5ec2aad |
+| top global-route overflow | 0 | 0 | cre_top-route-3, ea37d3d |
+| top router markers | 0 | 0, also after the ECO stage | cre_top-route-3, ea37d3d |
+| top routed setup WNS, func, SS | 0 | -55.4 ps on 4 endpoints | cre_top-route-3, ea37d3d |
+| top routed hold WNS, every mode and corner | 0 | +8.7 ps | cre_top-route-3, ea37d3d |
+| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-3, ea37d3d |
+| top pins over the 100 ps slew limit, SS | 0 | 24 (worst 141.2 ps) | cre_top-route-3, ea37d3d |
+| top IR drop, VDD / VSS | 1.75% | 1.88% / 2.74% | cre_top-route-3, ea37d3d |
 | clock insertion across the hierarchy, SS | at most 600 ps | 653 ps | own check, cre_slice-route-3 with cre_top-route-2 |
 | clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 168 / 142 ps | own check, same run |
 | clock pins over 60 ps, SS | 0 | 288 (worst 83.4 ps) | own check, same run |
