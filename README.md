@@ -25,9 +25,11 @@ comparisons, crossings, clocks, drc, lvs and every hold check
 -55.4 ps on four rail ports' paths into the slices, 24 pins over the
 100 ps slew limit at SS, and static IR drop of 1.88% and 2.74% against the
 top's 1.75% share now that the slices' power is counted. Every open item is
-listed with its figure in `signoff/pending`. The project's own checks across
-the hierarchy failed on the previous top (cre_top-route-2) on insertion
-delay, skew, clock transition, clock wire below M5, flat hold and slice
+listed with its figure in `signoff/pending`. The project's own checks on
+cre_slice-route-3 with cre_top-route-3 pass the scan flush of every chain,
+the x-check, the SLVT share and flat hold, and fail on clock insertion
+(662 ps), skew (215 ps), clock transition, clock wire below M5, flat setup
+on the same rail port paths (-240.8 ps inside the slices) and slice
 utilization (54.26%).
 
 RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
@@ -70,7 +72,7 @@ abstract and timing models, so they are estimates.
 | global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
 | channels between slices | at most 12 um | 8.64 um | own check, cre_top-route-2 |
 | top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
-| SLVT share | at most 28% | 14.0% of slice cells, 9.9% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-2 |
+| SLVT share | at most 28% | 14.0% of slice cells, 9.6% of top cells, 13.3% of the engine | own check, cre_slice-route-3, cre_top-route-3 |
 | top global-route overflow | 0 | 0 | cre_top-route-3, ea37d3d |
 | top router markers | 0 | 0, also after the ECO stage | cre_top-route-3, ea37d3d |
 | top routed setup WNS, func, SS | 0 | -55.4 ps on 4 endpoints | cre_top-route-3, ea37d3d |
@@ -78,11 +80,12 @@ abstract and timing models, so they are estimates.
 | top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-3, ea37d3d |
 | top pins over the 100 ps slew limit, SS | 0 | 24 (worst 141.2 ps) | cre_top-route-3, ea37d3d |
 | top IR drop, VDD / VSS | 1.75% | 1.88% / 2.74% | cre_top-route-3, ea37d3d |
-| clock insertion across the hierarchy, SS | at most 600 ps | 653 ps | own check, cre_slice-route-3 with cre_top-route-2 |
-| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 168 / 142 ps | own check, same run |
-| clock pins over 60 ps, SS | 0 | 288 (worst 83.4 ps) | own check, same run |
-| flat func hold WNS, FF | 0 | -12.4 ps on 293 endpoints | own check, same run |
-| trunk clock wire below M5 | 0 | slice 146.7 um, top 183.0 um | own check, same run |
+| clock insertion across the hierarchy, SS | at most 600 ps | 662 ps | own check, cre_slice-route-3 with cre_top-route-3 |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 169 / 144 ps | own check, same run |
+| clock pins over 60 ps, SS | 0 | 288: 35 in each slice (worst 83.4 ps), 8 at the top (worst 97.5 ps) | own check, same run |
+| flat func hold WNS, FF | 0 | +2.5 ps (-12.4 ps on cre_top-route-2) | own check, same run |
+| flat func setup WNS, SS | 0 | -240.8 ps on 3,260 endpoints, from the rail ports into slices 0 to 3 | own check, same run |
+| trunk clock wire below M5 | 0 | slice 146.7 um, top 321.3 um | own check, same run |
 | scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, same run |
 | control outputs unknown after reset | 0 | 0 at both levels | own check, same run |
 | mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
