@@ -325,6 +325,21 @@ of 0.7 V that is 5.3 mV inside the slice and 12.3 mV at the top. Each staging
 macro is taken at 2 mW, 16 mW for a slice. The top is fed at stated bump
 positions, not along every strap.
 
+The bumps form an array at a 40 um pitch, 4 rows by 23 columns centred on
+the die, with VDD and VSS alternating along rows and columns, so that each
+supply has a bump every 80 um along a row and every 57 um on the diagonal.
+Each pad is 20 um wide. The sign-off drop analysis feeds each supply at three
+points on every M9 strap of that supply below its pads, which
+``scripts/bump_map.py`` writes into the top's sign-off configuration from
+the floorplan database.
+
+The slices draw most of the current, about 93 mA each at the typical
+corner. The drop analysis feeds a hardened block's current into the centre
+of each of its supply pins, so the top's share of the drop is mostly in the
+slices' M7 straps between the M8 crossings. The top's straps on M8 and M9
+are therefore 2 um wide at a 5.4 um pitch for each supply, which fills about
+three quarters of both layers.
+
 Scan
 ----
 

@@ -35,7 +35,7 @@ SLICE_VIEWS := build/cre_slice/views
 
 .PHONY: grade grade-test
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-check slice-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-check slice-report top-report pictures
+.PHONY: top-synth top-floorplan top-bumps top-place top-cts top-route top-final top-eco top-check slice-report top-report pictures
 .PHONY: cells check-floorplan check-floorplan-test check-constraints-test flow-ci early-inputs
 
 # Grade
@@ -125,6 +125,11 @@ $(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_
 	$(MAKE) --no-print-directory top-final
 	$(call eco_stage,cre_top,$(TOP_RTL))
 	touch $@
+
+# Supply bump map of the top, fed to the IR-drop check. It is committed, and
+# written again from each floorplan so that its points stay on the M9 straps.
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	python3 scripts/bump_map.py --odb $(TOP_RESULTS)/2_floorplan.odb --out signoff/cre_top.bumps.toml
 
 TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 top-check:

@@ -15,7 +15,7 @@ signoff:
 signoff-slice: slice-eco slice-views
 	signoff run signoff/cre_slice.toml -j $(NUM_CORES) --out build/signoff/cre_slice
 
-signoff-top: top-eco
+signoff-top: top-eco top-bumps
 	signoff run signoff/cre_top.toml -j $(NUM_CORES) --out build/signoff/cre_top
 
 signoff-checks:

@@ -1,6 +1,6 @@
 # Engine top: sign-off configuration
 
-include = ["signoff/cre_top.limits.toml", "signoff/cre_top.coverage.toml"]
+include = ["signoff/cre_top.limits.toml", "signoff/cre_top.coverage.toml", "signoff/cre_top.bumps.toml"]
 design = "designs/cre_top.json"
 
 # The top holds eight hardened slices and about 80,000 cells of its own

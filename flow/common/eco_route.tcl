@@ -12,12 +12,12 @@
 # - where PORT_SKEW_CLOCKS names clocks, a port register that the clock
 #   reaches early by more than PORT_SKEW_TARGET_PS gets delay buffers on its
 #   clock pin (flow/common/port_skew.tcl), ahead of the timing repair;
-# - where ECO_REPAIR_DESIGN is 1, slew and capacitance misses anywhere get
-#   repair_design;
-# - where ECO_MACRO_HOLD_PS is set, paths captured at the hardened blocks'
-#   clock pins are repaired for hold against that uncertainty in place of
-#   the clock's, since the blocks' timing models read hold into them better
-#   than flat timing does.
+# - where ECO_REPAIR_DESIGN is 1, slew and capacitance get repair_design,
+#   with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent below the limits;
+# - where ECO_MACRO_HOLD_PS is set, register paths captured at the hardened
+#   blocks' clock pins are repaired for hold against that uncertainty in
+#   place of the clock's, since the blocks' timing models read hold into
+#   them better than flat timing does.
 #
 # Cells that were placed keep their place: only new cells are legalized.
 # The detailed router, started on a routed block in a new session, did not
@@ -128,6 +128,8 @@ if {[llength $skew_clocks]} {
 }
 set slew_misses 0
 set cap_misses 0
+set slew_margin [eco_setting ECO_SLEW_MARGIN 0]
+set cap_margin [eco_setting ECO_CAP_MARGIN 0]
 if {[eco_setting ECO_REPAIR_DESIGN 0]} {
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
@@ -190,11 +192,25 @@ if {$skew_misses} {
     ::port_skew::balance $clock $skew_target 0
   }
 }
-if {$slew_misses || $cap_misses} {
-  repair_design -verbose
+if {[eco_setting ECO_REPAIR_DESIGN 0]} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
 
-# Hold, with the kit's delay cells free as in the tree stage
+# Hold, with the kit's delay cells free as in the tree stage. The blocks'
+# uncertainty is meant for register paths: the last pass also gave it to the
+# rail ports' paths into the slices, and their second delay cell cost 55 ps
+# of setup. So those paths are left out of the first round, and the second
+# round holds every path to the clock's own uncertainty.
+# The exception names its endpoints, so that removing it leaves the SDC's
+# own exceptions from the same ports in place.
+if {$macro_hold ne ""} {
+  set macro_inputs [get_pins -of_objects [get_cells -of_objects $macro_clock_pins] -filter "direction == input"]
+  set_false_path -hold -from [all_inputs -no_clocks] -to $macro_inputs
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+  unset_path_exceptions -hold -from [all_inputs -no_clocks] -to $macro_inputs
+  unset_clock_uncertainty -hold $macro_clock_pins
+  utl::info FLW 980 "ECO: block pins back to the clock's hold uncertainty, hold [format %.1f [sta::worst_slack -min]] ps"
+}
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
 }

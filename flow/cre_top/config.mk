@@ -73,9 +73,13 @@ export SKIP_BUFFER_REMOVAL = 1
 # The routed-block ECO holds the port registers to the mean clock arrival
 export PORT_SKEW_CLOCKS = core_clk
 export PORT_SKEW_TARGET_PS = 40
-# and repairs slew and capacitance misses that extraction shows anywhere
+# and repairs slew and capacitance that extraction shows anywhere, 20% and
+# 10% below the limits: repaired to the limit, the last pass still had 24
+# pins over 100 ps at sign-off after the block was routed again
 export ECO_REPAIR_DESIGN = 1
-# and repairs hold into the slices against 26 ps in place of the clock's
-# 8 ps: flat timing of the last pass read 15.6 ps less hold into a slice flop
-# than the slice's model did (flow/common/eco_route.tcl)
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 10
+# and repairs hold from registers into the slices against 26 ps in place of
+# the clock's 8 ps: flat timing read 15.6 ps less hold into a slice flop than
+# the slice's model did (cre_top-route-2, flow/common/eco_route.tcl)
 export ECO_MACRO_HOLD_PS = 26
