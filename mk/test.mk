@@ -48,7 +48,7 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 test-model test-fp bench-slice mutants-slice bench-top mutants-top
+	$(MAKE) --no-print-directory -j 1 test-model test-fp proof proof-test bench-slice mutants-slice bench-top mutants-top
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 flow-ci early-slice early-top

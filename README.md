@@ -110,6 +110,7 @@ count.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbenches of both levels and the staging macro's model |
 | `model/` | Python reference model, exact FP16/BF16 arithmetic, Murphi models |
+| `formal/` | SymbiYosys proofs of the slot table and their checkers |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), review table, protocol models |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Tcl flow library on OpenROAD-flow-scripts: setup, floorplan, power grid, clock and ECO files of each level |
@@ -129,11 +130,13 @@ Debian's `rumur`, which it installs when missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, adder unit test, both levels' benches and mutants through sign-off, the slice flow through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: reference model tests, adder unit test, the slot table proofs and their refusal test, both levels' benches and mutants through sign-off, the slice flow through global placement with its checks, and `signoff run --early` on both levels |
 | `make grade` | writes the graded views under `build/grade` |
 | `make slice-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make cells` | cells per level and module |
 | `make model` | runs the Murphi models (outside CI) |
+| `make proof`, `make proof-test` | proves the slot table's state range and that no slot completes and fails in one cycle (SymbiYosys, k-induction), and sees each proof refuse a wrong claim |
+| `make proof-slice` | the second proof on the whole slice, 10 to 15 minutes (outside CI) |
 | `make slice-final`, `make top-final` | a level to GDS |
 | `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, slew repair and hold repair into the slices against a 26 ps margin; routing again, final report and GDS |
 | `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
