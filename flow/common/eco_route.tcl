@@ -147,7 +147,7 @@ if {![llength $port_misses] && !$skew_misses && !$slew_misses && !$cap_misses
 # Record what stands before the edits
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
+  dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [eco_net_pins]
 
@@ -218,10 +218,13 @@ if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
 }
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells only. A resized cell held in place
+# overlapped its neighbours (four times in the first ECO try of cre_top-route-4).
 set moved {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "FIRM"} {
     if {[$inst isFixed]} continue
     $inst setPlacementStatus LOCKED
     lappend moved $inst
