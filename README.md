@@ -138,7 +138,7 @@ Debian's `rumur`, which it installs when missing.
 | `make proof`, `make proof-test` | proves the slot table's state range and that no slot completes and fails in one cycle (SymbiYosys, k-induction), and sees each proof refuse a wrong claim |
 | `make proof-slice` | the second proof on the whole slice, 10 to 15 minutes (outside CI) |
 | `make slice-final`, `make top-final` | a level to GDS |
-| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, slew repair and hold repair into the slices against a 26 ps margin; routing again, final report and GDS |
+| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, slew repair 20% below the limit, and hold repair of register paths into the slices against a 26 ps margin; routing again, final report and GDS |
 | `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
 | `make signoff` | rebuilds both levels, runs the signoff command on each and the project's own checks (hours, outside CI) |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
