@@ -18,3 +18,4 @@ cre_top-route-1,f307a8a,cre_top,grt,-0.006,,0.000,1060,,,,slice trunk and rail r
 cre_slice-route-3,9202f35,cre_slice,final,0.014,0.000,0.013,0,0,5167,39472,signoff figures after the ECO stage; SIGNOFF PASS; 8 port buffers; 2188 hold buffers with HB cells at 20 ps; utilization 54.26%
 cre_top-route-2,5ec2aad,cre_top,final,0.009,,-0.384,0,0,8007,53616,29.97 um strip; fences dropped after global placement; tree below the slice trunk; 4849 hold buffers; router clean; sign-off open (see pending)
 cre_top-route-3,ea37d3d,cre_top,final,-0.055,-0.091,0.009,0,0,8105,,signoff figures after the ECO stage; west chains from slice 3; chain 3 ends on core flops; 28 clock delay buffers on early port registers; 1811 hold cells; IR and setup on 4 rail ports open (see pending)
+cre_top-route-4,ea4d07a,cre_top,final,-0.026,-0.068,0.004,0,0,8005,53717,signoff figures after the ECO stage; M8 and M9 at 2 um / 5.4 um; fed from a 40 um bump array, IR 1.52% / 1.63% passes; rail port setup mended; 56 slew misses from ECO buffers placed without parasitics
