@@ -10,7 +10,7 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions) applied by a build script.
 
-![Routed engine top after the ECO stage, cre_top-route-3](runs/cre_top-final.png)
+![Routed engine top after the ECO stage, cre_top-route-4](runs/cre_top-final.png)
 
 ![Routed rail slice, cre_slice-route-3](runs/cre_slice-final.png)
 
@@ -18,19 +18,15 @@ The design is **not signed off** as a whole. The rail slice is: its whole
 sign-off run on the routed slice after the ECO stage ends in `SIGNOFF PASS`
 (cre_slice-route-3, run again against the RTL of 43f8d67,
 `runs/cre_slice-signoff-5.txt`). The top is routed to GDS with no router
-marker and mended by the ECO stage (cre_top-route-3). Its whole sign-off
-run passes 21 checks, among them gate-level simulation, the rtl and equiv
-comparisons, crossings, clocks, drc, lvs and every hold check
-(`runs/cre_top-signoff-2.txt`), and leaves three open: functional setup of
--55.4 ps on four rail ports' paths into the slices, 24 pins over the
-100 ps slew limit at SS, and static IR drop of 1.88% and 2.74% against the
-top's 1.75% share now that the slices' power is counted. Every open item is
-listed with its figure in `signoff/pending`. The project's own checks on
-cre_slice-route-3 with cre_top-route-3 pass the scan flush of every chain,
-the x-check, the SLVT share and flat hold, and fail on clock insertion
-(662 ps), skew (215 ps), clock transition, clock wire below M5, flat setup
-on the same rail port paths (-240.8 ps inside the slices) and slice
-utilization (54.26%).
+marker and mended by the ECO stage (cre_top-route-4). Its whole sign-off
+run passes 26 checks, among them gate-level simulation, the rtl and equiv
+comparisons, crossings, clocks, drc, lvs, static IR drop from the stated
+bump array (1.52% and 1.63% against the top's 1.75%) and every hold check
+(`runs/cre_top-signoff-3.txt`). Two stay open: functional setup of
+-25.7 ps on nine endpoints, worst from the `desc_valid` port, and 56 pins
+over the 100 ps slew limit at SS behind the ECO's own repair buffers. Every
+open item is listed with its figure in `signoff/pending`. The project's own
+checks are listed in the table below with the run that made each figure.
 
 RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
 lines and branches at both levels with two excluded default arms (sign-off
@@ -72,22 +68,22 @@ abstract and timing models, so they are estimates.
 | global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
 | channels between slices | at most 12 um | 8.64 um | own check, cre_top-route-2 |
 | top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
-| SLVT share | at most 28% | 14.0% of slice cells, 9.6% of top cells, 13.3% of the engine | own check, cre_slice-route-3, cre_top-route-3 |
-| top global-route overflow | 0 | 0 | cre_top-route-3, ea37d3d |
-| top router markers | 0 | 0, also after the ECO stage | cre_top-route-3, ea37d3d |
-| top routed setup WNS, func, SS | 0 | -55.4 ps on 4 endpoints | cre_top-route-3, ea37d3d |
-| top routed hold WNS, every mode and corner | 0 | +8.7 ps | cre_top-route-3, ea37d3d |
-| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-3, ea37d3d |
-| top pins over the 100 ps slew limit, SS | 0 | 24 (worst 141.2 ps) | cre_top-route-3, ea37d3d |
-| top IR drop, VDD / VSS | 1.75% | 1.88% / 2.74% | cre_top-route-3, ea37d3d |
-| clock insertion across the hierarchy, SS | at most 600 ps | 662 ps | own check, cre_slice-route-3 with cre_top-route-3 |
+| SLVT share | at most 28% | 14.0% of slice cells, 9.7% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-4 |
+| top global-route overflow | 0 | 0 | cre_top-route-4, 9fb47ab |
+| top router markers | 0 | 0, also after the ECO stage | cre_top-route-4, ea4d07a |
+| top routed setup WNS, func, SS | 0 | -25.7 ps on 9 endpoints | cre_top-route-4, ea4d07a |
+| top routed hold WNS, every mode and corner | 0 | +4.5 ps | cre_top-route-4, ea4d07a |
+| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-4, ea4d07a |
+| top pins over the 100 ps slew limit, SS | 0 | 56 (worst 216.7 ps) | cre_top-route-4, ea4d07a |
+| top IR drop from the bump array, VDD / VSS | 1.75% | 1.52% / 1.63% | cre_top-route-4, ea4d07a |
+| clock insertion across the hierarchy, SS | at most 600 ps | 662 ps | own check, cre_slice-route-3 with cre_top-route-4 |
 | clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 169 / 144 ps | own check, same run |
-| clock pins over 60 ps, SS | 0 | 288: 35 in each slice (worst 83.4 ps), 8 at the top (worst 97.5 ps) | own check, same run |
-| flat func hold WNS, FF | 0 | +2.5 ps (-12.4 ps on cre_top-route-2) | own check, same run |
-| flat func setup WNS, SS | 0 | -240.8 ps on 3,260 endpoints, from the rail ports into slices 0 to 3 | own check, same run |
-| trunk clock wire below M5 | 0 | slice 146.7 um, top 321.3 um | own check, same run |
-| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, same run |
-| control outputs unknown after reset | 0 | 0 at both levels | own check, same run |
+| clock pins over 60 ps, SS | 0 | 288 (worst 98.3 ps) | own check, same run |
+| flat func hold WNS, FF | 0 | -7.2 ps on 119 endpoints, rail ports into the slices' receive buffers | own check, same run |
+| flat func setup WNS, SS | 0 | -91.2 ps on 2,543 endpoints, from the rail ports' tx_ready into the slices | own check, same run |
+| trunk clock wire below M5 | 0 | slice 146.7 um, top 322.7 um | own check, cre_slice-route-3, cre_top-route-4 |
+| scan flush | every chain | 4 of 4 slice chains (cre_slice-route-3), 8 of 8 top chains (cre_top-route-4) | own check |
+| control outputs unknown after reset | 0 | 0 at both levels (top on cre_top-route-4) | own check, same runs |
 | mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
 | mutants caught, top | 85% and 70% in control logic | 97% and 95% | sign-off `mutants` in CI, 44d28e3 |
 
