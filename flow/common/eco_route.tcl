@@ -44,6 +44,7 @@ set dbu [$block getDbUnitsPerMicron]
 set slew_target [expr {[eco_setting ECO_SLEW_TARGET 90]}]
 set hold_margin [expr {[eco_setting ECO_HOLD_MARGIN 8]}]
 set setup_margin [expr {[eco_setting ECO_SETUP_MARGIN 5]}]
+set hold_setup_margin [expr {[eco_setting ECO_HOLD_SETUP_MARGIN $setup_margin]}]
 set port_buffer [eco_setting ECO_PORT_BUFFER BUFx6f_ASAP7_75t_L]
 
 proc eco_extract {} {
@@ -192,8 +193,14 @@ if {$skew_misses} {
     ::port_skew::balance $clock $skew_target 0
   }
 }
+# Repair on placement estimates, then take the extraction back for the nets
+# that it holds. On extracted parasitics alone, each net that repair made had
+# none, so its buffers were placed as if their output wires cost nothing:
+# 56 pins read up to 217 ps at sign-off in cre_top-route-4.
 if {[eco_setting ECO_REPAIR_DESIGN 0]} {
+  estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  read_spef $::env(RESULTS_DIR)/eco.spef
 }
 
 # Hold, with the kit's delay cells free as in the tree stage. The blocks'
@@ -206,13 +213,13 @@ if {[eco_setting ECO_REPAIR_DESIGN 0]} {
 if {$macro_hold ne ""} {
   set macro_inputs [get_pins -of_objects [get_cells -of_objects $macro_clock_pins] -filter "direction == input"]
   set_false_path -hold -from [all_inputs -no_clocks] -to $macro_inputs
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
   unset_path_exceptions -hold -from [all_inputs -no_clocks] -to $macro_inputs
   unset_clock_uncertainty -hold $macro_clock_pins
   utl::info FLW 980 "ECO: block pins back to the clock's hold uncertainty, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
 }
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose

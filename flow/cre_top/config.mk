@@ -83,3 +83,7 @@ export ECO_CAP_MARGIN = 10
 # the clock's 8 ps: flat timing read 15.6 ps less hold into a slice flop than
 # the slice's model did (cre_top-route-2, flow/common/eco_route.tcl)
 export ECO_MACRO_HOLD_PS = 26
+# Hold repair leaves 30 ps of setup on the paths it lengthens: the last pass
+# read 37 ps less setup at sign-off than the ECO did, and its hold cells on
+# the desc_valid port's paths left -25.7 ps (cre_top-route-4)
+export ECO_HOLD_SETUP_MARGIN = 30
