@@ -10,7 +10,7 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions) applied by a build script.
 
-![Routed engine top after the ECO stage, cre_top-route-4](runs/cre_top-final.png)
+![Routed engine top after the ECO stage, cre_top-route-5](runs/cre_top-final.png)
 
 ![Routed rail slice, cre_slice-route-3](runs/cre_slice-final.png)
 
@@ -18,15 +18,16 @@ The design is **not signed off** as a whole. The rail slice is: its whole
 sign-off run on the routed slice after the ECO stage ends in `SIGNOFF PASS`
 (cre_slice-route-3, run again against the RTL of 43f8d67,
 `runs/cre_slice-signoff-5.txt`). The top is routed to GDS with no router
-marker and mended by the ECO stage (cre_top-route-4). Its whole sign-off
-run passes 26 checks, among them gate-level simulation, the rtl and equiv
-comparisons, crossings, clocks, drc, lvs, static IR drop from the stated
-bump array (1.52% and 1.63% against the top's 1.75%) and every hold check
-(`runs/cre_top-signoff-3.txt`). Two stay open: functional setup of
--25.7 ps on nine endpoints, worst from the `desc_valid` port, and 56 pins
-over the 100 ps slew limit at SS behind the ECO's own repair buffers. Every
-open item is listed with its figure in `signoff/pending`. The project's own
-checks are listed in the table below with the run that made each figure.
+marker and mended by the ECO stage (cre_top-route-5). Its whole sign-off
+run passes 27 checks, among them setup and hold in every mode and corner,
+gate-level simulation, the rtl and equiv comparisons, crossings, clocks,
+drc, lvs and static IR drop from the stated bump array (1.52% and 1.63%
+against the top's 1.75%) (`runs/cre_top-signoff-4.txt`). One stays open:
+one pin at SS and eleven at FF read up to 4.1 ps over the 100 ps slew
+limit. Every open item is listed with its figure in `signoff/pending`. The
+project's own checks are listed in the table below with the run that made
+each figure; those across the hierarchy were run on cre_top-route-4, the
+same placement and tree before the last ECO.
 
 RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
 lines and branches at both levels with two excluded default arms (sign-off
@@ -70,12 +71,12 @@ abstract and timing models, so they are estimates.
 | top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
 | SLVT share | at most 28% | 14.0% of slice cells, 9.7% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-4 |
 | top global-route overflow | 0 | 0 | cre_top-route-4, 9fb47ab |
-| top router markers | 0 | 0, also after the ECO stage | cre_top-route-4, ea4d07a |
-| top routed setup WNS, func, SS | 0 | -25.7 ps on 9 endpoints | cre_top-route-4, ea4d07a |
-| top routed hold WNS, every mode and corner | 0 | +4.5 ps | cre_top-route-4, ea4d07a |
-| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-4, ea4d07a |
-| top pins over the 100 ps slew limit, SS | 0 | 56 (worst 216.7 ps) | cre_top-route-4, ea4d07a |
-| top IR drop from the bump array, VDD / VSS | 1.75% | 1.52% / 1.63% | cre_top-route-4, ea4d07a |
+| top router markers | 0 | 0, also after the ECO stage | cre_top-route-5, 67ee2a5 |
+| top routed setup WNS, func, SS | 0 | +39.2 ps | cre_top-route-5, 67ee2a5 |
+| top routed hold WNS, every mode and corner | 0 | +8.1 ps | cre_top-route-5, 67ee2a5 |
+| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-5, 67ee2a5 |
+| top pins over the 100 ps slew limit, SS / FF | 0 | 1 (104.1 ps) / 11 (103.4 ps) | cre_top-route-5, 67ee2a5 |
+| top IR drop from the bump array, VDD / VSS | 1.75% | 1.52% / 1.63% | cre_top-route-5, 67ee2a5 |
 | clock insertion across the hierarchy, SS | at most 600 ps | 662 ps | own check, cre_slice-route-3 with cre_top-route-4 |
 | clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 169 / 144 ps | own check, same run |
 | clock pins over 60 ps, SS | 0 | 288 (worst 98.3 ps) | own check, same run |
