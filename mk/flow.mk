@@ -76,7 +76,7 @@ eco_stage = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route
   $(call orfs,$(1),$(2),do-6_report do-gds)
 
 slice-eco: $(SLICE_RESULTS)/eco.done
-$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl
+$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl
 	$(MAKE) --no-print-directory slice-final
 	$(call eco_stage,cre_slice,$(SLICE_RTL))
 	touch $@
@@ -121,7 +121,7 @@ top-final: top-route
 	$(call orfs,cre_top,$(TOP_RTL),finish)
 
 top-eco: $(TOP_RESULTS)/eco.done
-$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl
+$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl
 	$(MAKE) --no-print-directory top-final
 	$(call eco_stage,cre_top,$(TOP_RTL))
 	touch $@

@@ -1,31 +1,11 @@
 # Timing and electrical ECO on a routed level
-#
-# Runs in a flow session (make run RUN_SCRIPT=...) on 5_route.odb and writes
-# 6_1_fill.odb, which the flow's final report and GDS stages then take. The
-# routed wires are extracted with the kit's rules, the misses that the flow's
-# estimates left are read from that extraction, and only those are mended:
-#
-# - an output port whose slew is over the target gets a buffer beside its
-#   pin, so that the long wire is driven from inside the core;
-# - hold misses get delay cells from repair_timing -hold;
-# - setup misses get repair_timing -setup, without buffering;
-# - where PORT_SKEW_CLOCKS names clocks, a port register that the clock
-#   reaches early by more than PORT_SKEW_TARGET_PS gets delay buffers on its
-#   clock pin (flow/common/port_skew.tcl), ahead of the timing repair;
-# - where ECO_REPAIR_DESIGN is 1, slew and capacitance get repair_design,
-#   with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent below the limits;
-# - where ECO_MACRO_HOLD_PS is set, register paths captured at the hardened
-#   blocks' clock pins are repaired for hold against that uncertainty in
-#   place of the clock's, since the blocks' timing models read hold into
-#   them better than flat timing does.
-#
-# Cells that were placed keep their place: only new cells are legalized.
-# The detailed router, started on a routed block in a new session, did not
-# keep the routed nets: with only the touched nets' wires removed it counted
-# 483,460 violations at 40% of its first pass on the slice. So every signal
-# wire is removed and the whole block is routed again along the global
-# routes, the unchanged nets' routes as they were. With nothing to mend, the
-# routed block passes through unchanged.
+
+# Misses are read from the kit's extraction of the routed block, and only
+# those are mended. Cells that were placed keep their place. The detailed
+# router, started on a routed block in a new session, did not keep the
+# routed nets (483,460 violations at 40% of its first pass on the slice),
+# so every signal wire is removed and the whole block is routed again along
+# the global routes. With nothing to mend, the block passes through.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -127,6 +107,23 @@ if {[llength $skew_clocks]} {
     incr skew_misses [::port_skew::balance $clock $skew_target 1]
   }
 }
+# Nets over the extraction's slew target, counted under the design's limit
+# lowered to the target; the limit is the one that the routed SDC sets
+set spef_slew_target [eco_setting ECO_SPEF_SLEW_TARGET ""]
+set spef_slew_misses 0
+if {$spef_slew_target ne ""} {
+  source $::env(PROJECT_ROOT)/flow/common/eco_slew.tcl
+  set design_limits [regexp -all -inline -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} \
+    [read [set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]]]]
+  close $sdc_file
+  if {[llength $design_limits] != 2} {
+    utl::error FLW 989 "ECO: the routed SDC sets the design's slew limit [expr {[llength $design_limits] / 2}] times, not once"
+  }
+  set design_slew_limit [lindex $design_limits 1]
+  set_max_transition $spef_slew_target [current_design]
+  set spef_slew_misses [sta::max_slew_violation_count]
+  set_max_transition $design_slew_limit [current_design]
+}
 set slew_misses 0
 set cap_misses 0
 set slew_margin [eco_setting ECO_SLEW_MARGIN 0]
@@ -135,9 +132,9 @@ if {[eco_setting ECO_REPAIR_DESIGN 0]} {
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
 }
-utl::info FLW 974 "ECO before: $skew_misses early port registers, $slew_misses slew and $cap_misses capacitance misses"
+utl::info FLW 974 "ECO before: $skew_misses early port registers, $slew_misses slew and $cap_misses capacitance misses, $spef_slew_misses pins over the extraction's slew target"
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
-if {![llength $port_misses] && !$skew_misses && !$slew_misses && !$cap_misses
+if {![llength $port_misses] && !$skew_misses && !$slew_misses && !$cap_misses && !$spef_slew_misses
     && [sta::worst_slack -min] >= 0 && [sta::worst_slack -max] >= 0} {
   utl::info FLW 973 "ECO: nothing to mend, the routed block passes through"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -193,6 +190,11 @@ if {$skew_misses} {
     ::port_skew::balance $clock $skew_target 0
   }
 }
+# Nets over the slew target on the extraction, while it is still loaded
+if {$spef_slew_misses} {
+  set edits [::eco_slew::mend $spef_slew_target $design_slew_limit [eco_setting ECO_SPLIT_BUFFER BUFx4f_ASAP7_75t_L]]
+  utl::info FLW 981 "ECO: $edits slew mends on the extraction"
+}
 # Repair on placement estimates, then take the extraction back for the nets
 # that it holds. On extracted parasitics alone, each net that repair made had
 # none, so its buffers were placed as if their output wires cost nothing:
@@ -221,6 +223,7 @@ if {$macro_hold ne ""} {
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
 }
+# Setup by sizing only
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
 }

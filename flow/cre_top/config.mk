@@ -87,3 +87,8 @@ export ECO_MACRO_HOLD_PS = 26
 # read 37 ps less setup at sign-off than the ECO did, and its hold cells on
 # the desc_valid port's paths left -25.7 ps (cre_top-route-4)
 export ECO_HOLD_SETUP_MARGIN = 30
+# Nets with a load over 85 ps on the extraction are mended before that
+# repair: the placement estimate read 59 ps and 60 ps where sign-off's
+# extraction read 104.1 ps and 99.8 ps on the last two nets over the limit
+# (cre_top-route-5, flow/common/eco_slew.tcl)
+export ECO_SPEF_SLEW_TARGET = 85
