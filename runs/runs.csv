@@ -20,3 +20,4 @@ cre_top-route-2,5ec2aad,cre_top,final,0.009,,-0.384,0,0,8007,53616,29.97 um stri
 cre_top-route-3,ea37d3d,cre_top,final,-0.055,-0.091,0.009,0,0,8105,,signoff figures after the ECO stage; west chains from slice 3; chain 3 ends on core flops; 28 clock delay buffers on early port registers; 1811 hold cells; IR and setup on 4 rail ports open (see pending)
 cre_top-route-4,ea4d07a,cre_top,final,-0.026,-0.068,0.004,0,0,8005,53717,signoff figures after the ECO stage; M8 and M9 at 2 um / 5.4 um; fed from a 40 um bump array, IR 1.52% / 1.63% passes; rail port setup mended; 56 slew misses from ECO buffers placed without parasitics
 cre_top-route-5,67ee2a5,cre_top,final,0.039,0.000,0.008,0,0,8001,,signoff figures; cre_top-route-4's routed block through the ECO again: slew repair on placement estimates, hold repair keeps 30 ps of setup; 27 checks pass; slew 4 ps over on 1 pin at SS and 11 at FF
+cre_top-route-6,246bc5c,cre_top,final,0.031,0.000,0.008,0,0,8004,,signoff figures; cre_top-route-4's routed block through the ECO with a slew mend on the extraction (7 nets cut into groups, 24 drivers made stronger); no pin over 100 ps; SIGNOFF PASS

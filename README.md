@@ -10,24 +10,22 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions) applied by a build script.
 
-![Routed engine top after the ECO stage, cre_top-route-5](runs/cre_top-final.png)
+![Routed engine top after the ECO stage, cre_top-route-6](runs/cre_top-final.png)
 
 ![Routed rail slice, cre_slice-route-3](runs/cre_slice-final.png)
 
-The design is **not signed off** as a whole. The rail slice is: its whole
-sign-off run on the routed slice after the ECO stage ends in `SIGNOFF PASS`
-(cre_slice-route-3, run again against the RTL of 43f8d67,
-`runs/cre_slice-signoff-5.txt`). The top is routed to GDS with no router
-marker and mended by the ECO stage (cre_top-route-5). Its whole sign-off
-run passes 27 checks, among them setup and hold in every mode and corner,
-gate-level simulation, the rtl and equiv comparisons, crossings, clocks,
-drc, lvs and static IR drop from the stated bump array (1.52% and 1.63%
-against the top's 1.75%) (`runs/cre_top-signoff-4.txt`). One stays open:
-one pin at SS and eleven at FF read up to 4.1 ps over the 100 ps slew
-limit. Every open item is listed with its figure in `signoff/pending`. The
-project's own checks are listed in the table below with the run that made
-each figure; those across the hierarchy were run on cre_top-route-4, the
-same placement and tree before the last ECO.
+Both levels pass sign-off. The rail slice's whole sign-off run on the routed
+slice after the ECO stage ends in `SIGNOFF PASS` (cre_slice-route-3, run
+again against the RTL of 43f8d67, `runs/cre_slice-signoff-5.txt`). The
+top's whole run on cre_top-route-6 ends in `SIGNOFF PASS cre_top`
+(`runs/cre_top-signoff-5.txt`), with setup and hold met in every mode and
+corner, no pin over the slew limit, static IR drop from the stated bump
+array of 1.52% and 1.63% against the top's 1.75%, and gate-level
+simulation, the rtl and equiv comparisons, crossings, clocks, drc and lvs
+passing. The project's own checks across the hierarchy still fail on clock
+insertion, skew and slew and on flat timing of the rail ports into the
+slices. These are listed in the table below with the run that made each
+figure, and every open item is listed with its figure in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit 0c4f5f9. Coverage reaches 100% of
 lines and branches at both levels with two excluded default arms (sign-off
@@ -69,22 +67,22 @@ abstract and timing models, so they are estimates.
 | global-route overflow at placement | 0 | slice 0, top 0 | cre_slice-place-4, cre_top-place-4 |
 | channels between slices | at most 12 um | 8.64 um | own check, cre_top-route-2 |
 | top outline | about 6:1 | 950.4 um by 162.0 um, 5.9:1 | cre_top-route-2, 5ec2aad |
-| SLVT share | at most 28% | 14.0% of slice cells, 9.7% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-4 |
+| SLVT share | at most 28% | 14.0% of slice cells, 9.7% of top cells, 13.4% of the engine | own check, cre_slice-route-3, cre_top-route-6 |
 | top global-route overflow | 0 | 0 | cre_top-route-4, 9fb47ab |
-| top router markers | 0 | 0, also after the ECO stage | cre_top-route-5, 67ee2a5 |
-| top routed setup WNS, func, SS | 0 | +39.2 ps | cre_top-route-5, 67ee2a5 |
-| top routed hold WNS, every mode and corner | 0 | +8.1 ps | cre_top-route-5, 67ee2a5 |
-| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-5, 67ee2a5 |
-| top pins over the 100 ps slew limit, SS / FF | 0 | 1 (104.1 ps) / 11 (103.4 ps) | cre_top-route-5, 67ee2a5 |
-| top IR drop from the bump array, VDD / VSS | 1.75% | 1.52% / 1.63% | cre_top-route-5, 67ee2a5 |
-| clock insertion across the hierarchy, SS | at most 600 ps | 662 ps | own check, cre_slice-route-3 with cre_top-route-4 |
-| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215 / 169 / 144 ps | own check, same run |
-| clock pins over 60 ps, SS | 0 | 288 (worst 98.3 ps) | own check, same run |
-| flat func hold WNS, FF | 0 | -7.2 ps on 119 endpoints, rail ports into the slices' receive buffers | own check, same run |
-| flat func setup WNS, SS | 0 | -91.2 ps on 2,543 endpoints, from the rail ports' tx_ready into the slices | own check, same run |
-| trunk clock wire below M5 | 0 | slice 146.7 um, top 322.7 um | own check, cre_slice-route-3, cre_top-route-4 |
-| scan flush | every chain | 4 of 4 slice chains (cre_slice-route-3), 8 of 8 top chains (cre_top-route-4) | own check |
-| control outputs unknown after reset | 0 | 0 at both levels (top on cre_top-route-4) | own check, same runs |
+| top router markers | 0 | 0, also after the ECO stage | cre_top-route-6, 246bc5c |
+| top routed setup WNS, func, SS | 0 | +31.3 ps | cre_top-route-6, 246bc5c |
+| top routed hold WNS, every mode and corner | 0 | +8.3 ps | cre_top-route-6, 246bc5c |
+| top port-register skew, SS | 62.5 ps | within it (sign-off `clocks` passes) | cre_top-route-6, 246bc5c |
+| top pins over the 100 ps slew limit, every corner | 0 | 0 (12 on cre_top-route-5, mended by the ECO's slew step) | cre_top-route-6, 246bc5c |
+| top IR drop from the bump array, VDD / VSS | 1.75% | 1.52% / 1.63% | cre_top-route-6, 246bc5c |
+| clock insertion across the hierarchy, SS | at most 600 ps | 662.8 ps | own check, cre_slice-route-3 with cre_top-route-6 |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 215.1 / 169.3 / 143.5 ps | own check, same run |
+| clock pins over 60 ps, SS | 0 | 288 (worst 98.8 ps), 8 at the top and 35 in each slice | own check, same run |
+| flat func hold WNS, FF | 0 | -7.2 ps on 118 endpoints, rail ports into the slices' receive buffers | own check, same run |
+| flat func setup WNS, SS | 0 | -89.6 ps on 2,496 endpoints, from the rail ports' tx_ready into the slices | own check, same run |
+| trunk clock wire below M5 | 0 | slice 146.7 um, top 308.9 um | own check, cre_slice-route-3, cre_top-route-6 |
+| scan flush | every chain | 4 of 4 slice chains (cre_slice-route-3), 8 of 8 top chains (cre_top-route-6) | own check |
+| control outputs unknown after reset | 0 | 0 at both levels (top on cre_top-route-6) | own check, same runs |
 | mutants caught, slice | 85% and 70% in control logic | 97% and 100% | sign-off `mutants` in CI, 44d28e3 |
 | mutants caught, top | 85% and 70% in control logic | 97% and 95% | sign-off `mutants` in CI, 44d28e3 |
 
@@ -135,7 +133,7 @@ Debian's `rumur`, which it installs when missing.
 | `make proof`, `make proof-test` | proves the slot table's state range and that no slot completes and fails in one cycle (SymbiYosys, k-induction), and sees each proof refuse a wrong claim |
 | `make proof-slice` | the second proof on the whole slice, 10 to 15 minutes (outside CI) |
 | `make slice-final`, `make top-final` | a level to GDS |
-| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, slew repair 20% below the limit, and hold repair of register paths into the slices against a 26 ps margin; routing again, final report and GDS |
+| `make slice-eco`, `make top-eco` | the ECO stage on a routed level: extraction, then, where extraction shows a miss, port buffers, hold and setup repair and, at the top, delay on early port registers' clock pins, a slew mend of nets over 85 ps on the extraction, slew repair 20% below the limit on placement estimates, and hold repair of register paths into the slices against a 26 ps margin; routing again, final report and GDS |
 | `make slice-views` | the slice's LEF abstract and a Liberty view for each corner, one session a corner |
 | `make signoff` | rebuilds both levels, runs the signoff command on each and the project's own checks (hours, outside CI) |
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
