@@ -139,4 +139,4 @@ Debian's `rumur`, which it installs when missing.
 | `make scan-flush-slice`, `make scan-flush-top` | shifts a pattern through every scan chain of a level in simulation |
 | `make pictures` | layout pictures of the finished levels |
 
-`build/` holds every generated file and is not committed.
+`build/` holds every generated file and is not committed. Layout stages run on `NUM_CORES` threads (8 unless given), and each run record in `runs/` gives the count that made it (cre_slice-route-3 routed on 6, cre_top-route-6 on 10).
