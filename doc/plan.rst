@@ -302,8 +302,11 @@ clock transition               60 ps       at every pin of the tree, every
 =============================  ==========  ===================================
 
 The shares follow from the structures. In the slice a ``BUFx24`` at the pin,
-four levels of ``BUFx16f`` and a leaf driver take about 35 ps each at SS
-with their wire, about 230 ps to 270 ps. The trunk to the farthest slice
+a ``BUFx16f`` repeater, four levels of ``BUFx16f`` and a leaf driver take
+about 35 ps each at SS with their wire, about 230 ps to 270 ps. The pin lies
+about 90 um from the first level at the slice's centre, and that net alone
+read 64.6 ps at SS, so a repeater splits every net from the pin buffer to
+the first level into pieces of at most 45 um. The trunk to the farthest slice
 pin is about 450 um, seven repeaters at 80 um and the root buffer, about
 300 ps. The top's registers sit behind a rail root, delay buffers, three
 levels and a leaf driver, and are held to the slices' latest register, so
@@ -354,8 +357,11 @@ over the estimate, and the RTL of 48d0d6f gives 30,762 cells and 3,876 um2
 and repair, the final slice holds about 5,130 um2 of cells beside the
 2,250 um2 of macros, which at 53% needs about 13,840 um2. The bank row sets
 the core width at 110.16 um (four banks of 22.7 um, each in its own quarter),
-so the core is 125.82 um high and the die 111.024 um by 126.9 um. The placed
-slice reads 46% before the tree, hold repair and scan.
+so the core was first 125.82 um high. Sign-off counts cells, taps and
+macros against the core, and read 54.26% on that core and 53.40% on one of
+453 rows. The core is now 461 rows (124.47 um) high, and the die 111.024 um
+by 125.55 um. The placed slice reads 48% before the tree, hold repair and
+scan.
 
 The four banks lie along the south edge as facing pairs. The two macros of a
 bank are mirrored so that their pin edges face a shared channel, which
@@ -381,7 +387,7 @@ Top
 Eight slices with seven channels of 12 um, a 20 um south strip and a 5 um
 north strip give a top of about 832 um by 139 um, about 6:1, with the first
 estimate of the slice. With the slice's own outline the die is 950.4 um by
-162.0 um (5.9:1), with channels of 8.64 um and a south strip of 29.97 um;
+160.65 um (5.9:1), with channels of 8.64 um and a south strip of 29.97 um;
 a 20 um strip did not route once scan, the tree and hold buffers were in
 (cre_top-route-1). The strip's fences hold each rail's logic below its slice
 in global placement and are dropped after it. The core starts and ends two rows inside the die, so that the first

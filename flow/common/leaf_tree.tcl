@@ -226,3 +226,36 @@ proc leaf_tree::level {points depth buffer_master} {
   }
   return $inst
 }
+
+# Split the net from a driver to the top level into pieces of at most
+# span_um, by buffers on the straight line between them. From the slice's
+# south clock pin to the top level 83 um up, one BUFx24 gave 64.6 ps of
+# slew at SS (cre_slice-route-4).
+proc leaf_tree::repeat_root {root span_um buffer_master} {
+  set driver ""
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1} {
+    utl::warn FLW 975 "Clock root: [$root getName] has no single driver and load"
+    return
+  }
+  lassign [pin_xy $driver] x0 y0
+  lassign [pin_xy [lindex $loads 0]] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {int(ceil($length / ($span_um * double([dbu]))))}]
+  set net $root
+  for {set i 1} {$i < $pieces} {incr i} {
+    set x [expr {round($x0 + ($x1 - $x0) * $i / double($pieces))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $i / double($pieces))}]
+    set inst [driver $buffer_master clkroot $net $x $y]
+    set net [[$inst findITerm Y] getNet]
+  }
+  move_loads $loads $net
+  utl::info FLW 976 "Clock root: [format %.1f [expr {$length / double([dbu])}]] um from [[$driver getInst] getName] in $pieces pieces"
+}

@@ -18,6 +18,7 @@ leaf_tree::split_gates $::env(CLOCK_GROUP_SIZE) $::env(CLOCK_GROUP_SPAN_UM) $::e
 leaf_tree::group_free $root $::env(CLOCK_GROUP_SIZE) $::env(CLOCK_GROUP_SPAN_UM) $::env(CLOCK_LEAF_BUFFER)
 leaf_tree::attach_macros $root $::env(CLOCK_MACRO_BUFFER)
 leaf_tree::build_levels $root $::env(CLOCK_TAP_FANOUT) $::env(CLOCK_TREE_BUFFER)
+leaf_tree::repeat_root $root $::env(CLOCK_ROOT_SPAN_UM) $::env(CLOCK_TREE_BUFFER)
 global_connect
 
 # Leave the built tree to the tree builder's checks only. Its one clock net

@@ -31,9 +31,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # (cre_slice-route-3). With the clock tree by structure and the scan data
 # pins' own hold margin the cells took 450 um2 less, and the same slice read
 # 50.0% after global routing on a core 10 rows taller (cre_slice-cts-3), so
-# the core is now 453 rows high for about 52.5%.
-export DIE_AREA = 0 0 111.024 123.39
-export CORE_AREA = 0.432 0.54 110.592 122.85
+# the core was then 453 rows high. That slice read 53.40% at sign-off, which
+# counts cells, taps and macros (7,195 um2, cre_slice-route-4), so the core
+# is now 461 rows high for 52.5%.
+export DIE_AREA = 0 0 111.024 125.55
+export CORE_AREA = 0.432 0.54 110.592 125.01
 export FOOTPRINT_TCL = $(LEVEL_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -65,6 +67,9 @@ export CLOCK_PORT_BUFFER = BUFx24_ASAP7_75t_L
 # SS in flat timing of the tree stage
 export CLOCK_MACRO_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TAP_FANOUT = 12
+# The net from the port buffer to the top level is split by repeaters into
+# pieces of at most this length
+export CLOCK_ROOT_SPAN_UM = 45
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

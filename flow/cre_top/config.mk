@@ -38,12 +38,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 # with 1,060 horizontal overflows after 25 rounds below slices 3 and 4, where
 # the central fence and two rail fences of about 4,000 cells each share the
 # width of two slices with the host ports (cre_top-route-1). The strip is 37
-# rows taller now. The slices take 123.39 um and a 5.13 um strip on the north
-# edge holds the rail port buffers, so the die is 158.49 um high, 6.0 to 1.
-# The core leaves two rows at the south and north edges, because a rail on
-# the die edge loses its vias.
-export DIE_AREA = 0 0 950.4 158.49
-export CORE_AREA = 0 0.54 950.4 157.95
+# rows taller now. The slices take 125.55 um and a 5.13 um strip on the north
+# edge holds the rail port buffers, so the die is 160.65 um high, 5.9 to 1,
+# and holds four rows of 40 um supply bumps. The core leaves two rows at the
+# south and north edges, because a rail on the die edge loses its vias.
+export DIE_AREA = 0 0 950.4 160.65
+export CORE_AREA = 0 0.54 950.4 160.11
 export FOOTPRINT_TCL = $(LEVEL_DIR)floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.864
 export MACRO_ROWS_HALO_Y = 0.54
