@@ -157,6 +157,14 @@ module cre_slice_owner (
     end
   end
 
+  // Count the beats of the current frame
+  // The beat count wraps to 0 when beat 63 is taken, and the slot stays
+  // draining until the registered done in the next cycle, so the beats of
+  // the frame are counted in seven bits.
+  logic [6:0] frame_beats;
+
+  assign frame_beats = {u_drain.last_taken, u_drain.sent};
+
   // Check the spacing of done reports
   // A done report leaves the queue within eight cycles, and the drain needs
   // 64 beats before its next one.
@@ -165,14 +173,14 @@ module cre_slice_owner (
       for (int i = 0; i < 8; i++) begin
         if (report_live[i] && u_report_queue.entry[i][19:16] == 4'd0) begin
           assert (u_report_queue.entry[i][31]);
-          assert (7'(u_drain.sent) + 7'(report_age[i]) <= 7'd7);
+          assert (frame_beats + 7'(report_age[i]) <= 7'd7);
         end
       end
       if (rpt_valid && rpt_data[19:16] == 4'd0) begin
-        assert (u_drain.sent <= 6'd8);
+        assert (frame_beats <= 7'd8);
       end
       if (last_done) begin
-        assert (u_drain.sent <= 6'd9);
+        assert (frame_beats <= 7'd9);
       end
     end
   end
@@ -229,13 +237,6 @@ module cre_slice_owner (
   end
 
   // Check the drain's transmit buffer
-  // The beat count wraps to 0 when beat 63 is taken, and the slot stays
-  // draining until the registered done in the next cycle, so the beats of
-  // the frame are counted in seven bits.
-  logic [6:0] frame_beats;
-
-  assign frame_beats = {u_drain.last_taken, u_drain.sent};
-
   always_comb begin
     if (started && rst_n) begin
       if (u_drain.active) begin

@@ -52,8 +52,8 @@ OWNER_TASKS := segment $(foreach rail,0 1 2 3 4 5 6 7,stage_$(rail) share_$(rail
                  $(foreach group,0 1 2 3 4 5 6 7 8,count_$(rail)_$(group)))
 OWNER_SECONDS ?= 2400
 
-# Allow the slice half four hours, because the registered drain events made
-# the slice proof about four times slower
+# Allow the slice half four hours, because it took an hour with the
+# registered drain events
 OWNER_SLICE_SECONDS ?= 14400
 
 .PHONY: proof-owner-slice $(addprefix proof-owner-,$(OWNER_TASKS))
