@@ -433,12 +433,14 @@ points on every M9 strap of that supply below its pads, which
 ``scripts/bump_map.py`` writes into the top's sign-off configuration from
 the floorplan database.
 
-The slices draw most of the current, about 93 mA each at the typical
+The slices draw most of the current, about 92 mA each at the typical
 corner. The drop analysis feeds a hardened block's current into the centre
 of each of its supply pins, so the top's share of the drop is mostly in the
-slices' M7 straps between the M8 crossings. The top's straps on M8 and M9
-are therefore 2 um wide at a 5.4 um pitch for each supply, which fills about
-three quarters of both layers.
+slices' M7 straps between the M8 crossings. M7 allows straps of at most
+0.544 um, so the slice has a VDD and a VSS strap every 5.4 um (20 and 21
+pins), which halves each pin's share against the first 10.8 um pitch. The
+top's straps on M8 and M9 are 2 um wide at a 5.4 um pitch for each supply,
+which fills about three quarters of both layers.
 
 Scan
 ----

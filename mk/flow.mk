@@ -71,12 +71,15 @@ slice-final: slice-route
 
 # Routed-database ECO: the misses that extraction shows after routing are
 # mended on 5_route.odb into 6_1_fill.odb, and the final report and GDS are
-# written again from it
+# written again from it. The graded views come first, because make expands
+# the whole recipe, and with it the trunk layer, before its first line runs.
+# In a clean checkout the ECO otherwise started with no clock layers
+# (GRT-0062).
 eco_stage = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco) && \
   $(call orfs,$(1),$(2),do-6_report do-gds)
 
 slice-eco: $(SLICE_RESULTS)/eco.done
-$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl
+$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl | $(GRADE_DIR)/grade.json
 	$(MAKE) --no-print-directory slice-final
 	$(call eco_stage,cre_slice,$(SLICE_RTL))
 	touch $@
@@ -121,7 +124,7 @@ top-final: top-route
 	$(call orfs,cre_top,$(TOP_RTL),finish)
 
 top-eco: $(TOP_RESULTS)/eco.done
-$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl
+$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl | $(GRADE_DIR)/grade.json
 	$(MAKE) --no-print-directory top-final
 	$(call eco_stage,cre_top,$(TOP_RTL))
 	touch $@

@@ -25,3 +25,5 @@ cre_slice-cts-3,a5e36a0,cre_slice,cts,-0.004,,,,,,,clock tree by structure (leaf
 cre_top-cts-1,e2ff0a9,cre_top,cts,,,,,,,,trunk with one BUFx16f per direction at branch points and at most 80 um apart; rail trees by structure; flat clock check on placement parasitics: insertion 575.6 ps and skew 68.8 ps at SS; 546 hold cells
 cre_slice-route-4,4017964,cre_slice,final,0.092,0.000,0.008,0,0,4842,36213,signoff figures; drain of a9c07ec; core 453 rows; clock latency 218 ps and skew 29.7 ps; utilization 53.40%; SIGNOFF PASS
 cre_top-route-7,b715b10,cre_top,final,0.028,,0.001,0,0,,,flow figures after the ECO stage (not signed off); slices of cre_slice-route-4; flat timing passes every corner and mode; insertion 529.6 ps and skew 79.2 ps at SS; 8 clock pins over 60 ps
+cre_slice-route-5,850fa03,cre_slice,final,0.112,0.000,0.005,0,0,4836,36157,signoff figures; root clock net split by a repeater; core 461 rows; utilization 52.43%; clock latency 236.8 ps and skew 26.8 ps; rpt_data[28] at 104.3 ps fails electrical
+cre_top-route-8,850fa03,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of a partial run; slices of cre_slice-route-5; die 160.65 um with 4 bump rows; IR drop VSS 1.82% fails; drc not run
