@@ -2,7 +2,7 @@ Integrating the collective-reduction engine
 ===========================================
 
 The collective-reduction engine (``cre_top``) is a hardened block of 950.4 um
-by 162.0 um that sits between the eight rail MACs of the NIC on its north
+by 160.65 um that sits between the eight rail MACs of the NIC on its north
 edge and the host fabric on its south edge. It holds eight rail slices
 (``cre_slice``, one hardened partition placed eight times) in one row, and a
 strip below them with the segmenter, the completion tracker and the APB
@@ -13,19 +13,15 @@ The behaviour at the ports is specified in *Interface of the
 collective-reduction engine*, and the structure behind it in
 *Collective-reduction engine: specification and plan*.
 
-Every layout figure here comes from the slice's run cre_slice-route-3 and
-the top's run cre_top-route-6, unless another run is named. Both
-levels pass the sign-off command on these runs. The engine is not yet signed
-off as a whole, because the project's own checks across the hierarchy still
-fail (see Open items).
-
-The current pass (cre_slice-route-4 with cre_top-route-7) changes the
-outline. The slice die is 111.024 um by 123.39 um and the top die 950.4 um
-by 158.49 um, with the slices' south edges still 29.97 um above the top's.
-Pins keep their edges and order. In that pass the slice's clock latency is
-218 ps at SS, and across the hierarchy the clock insertion is 529.6 ps and
-the skew 79.2 ps. The other figures here are refreshed once that top has
-passed sign-off.
+The outline and pin figures here come from the slice's run
+cre_slice-route-5 and the top's run cre_top-route-8. The timing, clock and IR
+figures still come from the runs named beside them, most of them
+cre_slice-route-3 and cre_top-route-6 on the earlier outline, and will be
+refreshed from the release run. In the runs between them
+(cre_slice-route-4 with cre_top-route-7) the slice's clock latency was
+218 ps at SS, and across the hierarchy the clock insertion was 529.6 ps and
+the skew 79.2 ps. The engine is not yet signed off as a whole (see Open
+items).
 
 Outline
 -------
@@ -33,13 +29,14 @@ Outline
 The slices are placed unrotated (R0) in rail order, rail 0 at the west, with
 8.64 um channels between them and 0.864 um at each end. A 29.97 um strip
 along the south edge holds the top's logic, and a 5.13 um strip along the
-north edge holds the rail port buffers.
+north edge holds the rail port buffers. The figures of this section are read
+from the final databases of cre_slice-route-5 and cre_top-route-8.
 
 .. code-block:: text
 
-   y = 162.0   +--------------------------------------------------------------+
+   y = 160.65  +--------------------------------------------------------------+
                |  north strip, rail port buffers          rail<r>_* pins above |
-   y = 156.87  |  +-------+ +-------+ +-------+       +-------+ +-------+      |
+   y = 155.52  |  +-------+ +-------+ +-------+       +-------+ +-------+      |
                |  |slice 0| |slice 1| |slice 2|  ...  |slice 6| |slice 7|      |
    y = 29.97   |  +-------+ +-------+ +-------+       +-------+ +-------+      |
                |  south strip, segmenter, tracker, APB, each rail's share    |
@@ -49,11 +46,12 @@ north edge holds the rail port buffers.
 =====================================  =====================================
 item                                   value
 =====================================  =====================================
-top die                                950.4 um by 162.0 um, 153,964.8 um2
-top core                               x 0 to 950.4 um, y 0.54 to 161.46 um
-slice die                              111.024 um by 126.9 um, 14,088.9 um2
+top die                                950.4 um by 160.65 um, 152,681.8 um2
+top core                               x 0 to 950.4 um, y 0.54 to 160.11 um,
+                                       591 rows
+slice die                              111.024 um by 125.55 um, 13,939.1 um2
 slice core                             x 0.432 to 110.592 um, y 0.54 to
-                                       126.36 um
+                                       125.01 um, 461 rows
 slice pitch along the row              119.664 um
 =====================================  =====================================
 
@@ -61,21 +59,21 @@ slice pitch along the row              119.664 um
 rail    instance                x, um           y, um             ``core_clk``
                                                                   pin x, um
 ======  ======================  ==============  ================  =============
-0       ``g_rail[0].u_slice``   0.864 to        29.97 to 156.87   56.124
+0       ``g_rail[0].u_slice``   0.864 to        29.97 to 155.52   56.124
                                 111.888
-1       ``g_rail[1].u_slice``   120.528 to      29.97 to 156.87   175.788
+1       ``g_rail[1].u_slice``   120.528 to      29.97 to 155.52   175.788
                                 231.552
-2       ``g_rail[2].u_slice``   240.192 to      29.97 to 156.87   295.452
+2       ``g_rail[2].u_slice``   240.192 to      29.97 to 155.52   295.452
                                 351.216
-3       ``g_rail[3].u_slice``   359.856 to      29.97 to 156.87   415.116
+3       ``g_rail[3].u_slice``   359.856 to      29.97 to 155.52   415.116
                                 470.880
-4       ``g_rail[4].u_slice``   479.520 to      29.97 to 156.87   534.780
+4       ``g_rail[4].u_slice``   479.520 to      29.97 to 155.52   534.780
                                 590.544
-5       ``g_rail[5].u_slice``   599.184 to      29.97 to 156.87   654.444
+5       ``g_rail[5].u_slice``   599.184 to      29.97 to 155.52   654.444
                                 710.208
-6       ``g_rail[6].u_slice``   718.848 to      29.97 to 156.87   774.108
+6       ``g_rail[6].u_slice``   718.848 to      29.97 to 155.52   774.108
                                 829.872
-7       ``g_rail[7].u_slice``   838.512 to      29.97 to 156.87   893.772
+7       ``g_rail[7].u_slice``   838.512 to      29.97 to 155.52   893.772
                                 949.536
 ======  ======================  ==============  ================  =============
 
@@ -91,13 +89,13 @@ Every signal pin is a 0.024 um by 0.096 um shape on M5 at the die edge. The
 top has 3,680 pins on the north edge and 298 on the south edge, and none on
 the west or east edges. Within each bus the bits ascend from west to east,
 bit 0 at the west end. The positions below are pin centres read from the
-final database of cre_top-route-6.
+final database of cre_top-route-8.
 
 North edge
 ~~~~~~~~~~
 
 Each rail's 460 pins lie directly above the matching pins of its slice, with
-only a port buffer and under 10 um of wire between them. The table gives
+only a port buffer and at most 7.1 um of wire between them. The table gives
 rail 0. For rail ``r``, add 119.664 um times ``r`` (rail 7 ends at
 948.396 um). The pins sit on a 0.24 um pitch, with a few steps of 0.192 um
 and 0.288 um where they meet the track grid.
@@ -128,7 +126,9 @@ South edge
 
 The host pins form one row in the middle of the south edge, with the
 descriptor and completion ports to the west of the clock and reset pins and
-the APB and scan ports to the east. The pitch is 0.288 um to 0.336 um.
+the APB and scan ports to the east. The pitch is 0.288 um to 0.336 um,
+with gaps of 0.48 um to 1.92 um around ``core_clk``, ``core_rst_n`` and
+``apb_clk``.
 
 =============================  =====  =====  ============================
 port                           dir    bits   x, um, west to east
@@ -307,7 +307,7 @@ figures below assume a feed on M9 only.
 Bump array
 ~~~~~~~~~~
 
-The top's static IR figures assume supply bumps at the positions below.
+The top's static IR analysis feeds the supply at the bump positions below.
 Place your bumps, or the grid that feeds the engine from above, at these
 points or denser.
 
@@ -317,7 +317,8 @@ item                                   value
 array                                  4 rows by 23 columns at a 40 um pitch,
                                        centred on the die
 columns, x                             35.2 um to 915.2 um
-rows, y                                21, 61, 101 and 141 um
+rows, y                                20.325, 60.325, 100.325 and
+                                       140.325 um
 nets                                   VDD and VSS alternate along rows and
                                        columns, VDD at the south-west bump
 pad                                    20 um wide
@@ -328,7 +329,10 @@ feed in the analysis                   three points on each M9 strap of the
 =====================================  =====================================
 
 The points are written into ``signoff/cre_top.bumps.toml`` by
-``make top-bumps`` from each floorplan.
+``make top-bumps`` from each floorplan, and the table gives the map of
+cre_top-route-8. The IR figures below come from cre_top-route-6, whose map
+had the same columns and feed point counts and its rows at 21, 61, 101 and
+141 um on the 162.0 um die.
 
 IR drop
 ~~~~~~~
@@ -525,8 +529,8 @@ settings pass. CI runs it as the first step of ``make flow-ci``.
 Abstract and routing layers
 ---------------------------
 
-The slice's abstract (``cre_slice.lef``, from cre_slice-route-3) is a block
-of 111.024 um by 126.9 um. It blocks M1 to M7 and the threshold-voltage
+The slice's abstract (``cre_slice.lef``, from cre_slice-route-5) is a block
+of 111.024 um by 125.55 um. It blocks M1 to M7 and the threshold-voltage
 layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over x 0.432 um to 110.704 um
 and the full height. Its signal pins are on M5 at the north and south edges
 and its supply pins are the M7 straps given under Power.
