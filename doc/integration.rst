@@ -14,13 +14,12 @@ collective-reduction engine*, and the structure behind it in
 *Collective-reduction engine: specification and plan*.
 
 The outline and pin figures here come from the slice's run
-cre_slice-route-5 and the top's run cre_top-route-8. The timing, clock and IR
-figures still come from the runs named beside them, most of them
-cre_slice-route-3 and cre_top-route-6 on the earlier outline, and will be
-refreshed from the release run. In the runs between them
-(cre_slice-route-4 with cre_top-route-7) the slice's clock latency was
-218 ps at SS, and across the hierarchy the clock insertion was 529.6 ps and
-the skew 79.2 ps. The engine is not yet signed off as a whole (see Open
+cre_slice-route-5 and the top's run cre_top-route-8. Release run 1
+rebuilt both levels with the same outline and pins (cre_slice-route-6 and
+cre_top-route-9), and the clock, power and IR figures come from it. Both
+levels pass the sign-off command on release run 1. The engine is not
+signed off as a whole, because the project's own checks across the
+hierarchy still fail on flat timing, clock skew and trunk layers (see Open
 items).
 
 Outline
@@ -80,7 +79,7 @@ rail    instance                x, um           y, um             ``core_clk``
 .. figure:: ../runs/cre_top-final.png
    :width: 100%
 
-   The routed top after the ECO stage (cre_top-route-6), rail 0 at the left.
+   The routed top after the ECO stage (cre_top-route-9), rail 0 at the left.
 
 Signal pins
 -----------
@@ -180,35 +179,34 @@ register or macro clock pin, from the pin, with the derates.
 =====================================  =======  =======  =======  ==================
 figure, ps                             SS       TT       FF       run
 =====================================  =======  =======  =======  ==================
-``core_clk`` insertion, latest sink    662.8    506.9    420.0    own check
+``core_clk`` insertion, latest sink    553.8    437.0    370.7    own check
 (a staging macro of slice 4)                                      ``make
                                                                   sta-clocks``,
-                                                                  cre_slice-route-3
-                                                                  with
-                                                                  cre_top-route-6
-``core_clk``, earliest sink (a top     447.6    337.6    276.5    same
+                                                                  release run 1
+``core_clk``, earliest sink (a top     389.8    305.6    258.3    same
 register)
-``core_clk``, latest top register      605.0    454.4    371.5    same
-``core_clk`` skew across the           215.1    169.3    143.5    same
+``core_clk``, latest top register      463.2    363.1    307.4    same
+``core_clk`` skew across the           164.1    131.4    112.3    same
 hierarchy
-``apb_clk`` insertion, latest and      163.5,   116.7,   92.8,    same
-earliest sink                          153.5    110.1    86.3
-``core_clk`` mean arrival at the       490.0    370.2    303.3    sign-off,
-top's registers (the port budgets'                                cre_top-route-6
+``apb_clk`` insertion, latest and      99.6,    72.1,    57.4,    same
+earliest sink                          86.7     63.8     51.4
+``core_clk`` mean arrival at the       385.0    301.6    254.6    sign-off,
+top's registers (the port budgets'                                cre_top-route-9
 reference)
-``apb_clk`` mean arrival at its        140.1    101.9    80.8     sign-off,
-registers                                                         cre_top-route-6
-slice clock latency from its own pin   283                        sign-off,
-(mean arrival)                                                    cre_slice-route-3
+``apb_clk`` mean arrival at its        84.1     62.2     50.1     sign-off,
+registers                                                         cre_top-route-9
+slice clock latency from its own pin   237.4                      sign-off,
+(mean arrival)                                                    cre_slice-route-6
 =====================================  =======  =======  =======  ==================
 
 The sign-off mean lies midway between the early and late arrival, so it
 reads lower than the own check's late figures. Sign-off's port skew of the
-top, the spread of the port registers about the mean, is 44.4 ps
-(cre_top-route-6). The limits across the hierarchy are 600 ps of insertion,
-100 ps of skew and 60 ps of clock transition. The insertion and the skew are
-over them, and the slices arrive about 100 ps after the top's registers (see
-Open items).
+top, the spread of the port registers about the mean, is 33.4 ps
+(cre_top-route-9). The limits across the hierarchy are 600 ps of insertion,
+100 ps of skew and 60 ps of clock transition. The insertion and every clock
+pin's transition (at most 58.0 ps at SS) are within them. The skew is over,
+because the slices arrive about 100 ps after the top's registers (see Open
+items).
 
 Port budgets
 ------------
@@ -219,8 +217,8 @@ the reference edge, and an output is valid at the pin no later than the
 period less its budget. The minimum of 0 on every port means that an input
 must not change before the reference edge and that an output never changes
 before it. The reference edge is the clock's mean arrival at the top's
-registers (``at_mean_arrival`` in the constraints), 490.0 ps after the
-``core_clk`` pin at SS on cre_top-route-6. Sign-off holds every register on
+registers (``at_mean_arrival`` in the constraints), 385.0 ps after the
+``core_clk`` pin at SS on cre_top-route-9. Sign-off holds every register on
 a port path within 5% of the period (62.5 ps) of that mean.
 
 .. list-table::
@@ -294,9 +292,9 @@ top      VDD     M9     2.0       5.4          full height, first    175
                                                strap at x 6.7 um
 top      VSS     M9     2.0       5.4          full height, first    175
                                                strap at x 4.0 um
-slice    VDD     M7     0.544     10.8         full core height,     10
+slice    VDD     M7     0.544     5.4          full core height,     20
                                                first at x 2.832 um
-slice    VSS     M7     0.544     10.8         full core height,     11
+slice    VSS     M7     0.544     5.4          full core height,     21
                                                first at x 2.16 um
 =======  ======  =====  ========  ===========  ====================  ======
 
@@ -330,40 +328,42 @@ feed in the analysis                   three points on each M9 strap of the
 
 The points are written into ``signoff/cre_top.bumps.toml`` by
 ``make top-bumps`` from each floorplan, and the table gives the map of
-cre_top-route-8. The IR figures below come from cre_top-route-6, whose map
-had the same columns and feed point counts and its rows at 21, 61, 101 and
-141 um on the 162.0 um die.
+cre_top-route-8, which release run 1 wrote again unchanged for
+cre_top-route-9.
 
 IR drop
 ~~~~~~~
 
 The specification's static limit of 2.5% of the supply is shared out
 between the levels because their drops add. The slice has 0.75% and the top
-1.75%, which is 5.3 mV and 12.3 mV at the typical supply of 0.7 V. Each
-staging macro is taken at 2 mW. The top's analysis feeds each slice's
+1.75%, which is 5.3 mV and 12.3 mV at the typical supply of 0.7 V. The
+specification takes each staging macro at 2 mW. The top's analysis feeds each slice's
 current into the centre of its M7 supply pins, so the top's figure ends at
 the slice pins and the slice's figure starts there.
 
 ===========  =================  ==================  =========================
 level        limit              measured            run
 ===========  =================  ==================  =========================
-slice        0.75% (5.3 mV)     0.55% (3.9 mV),     cre_slice-route-3
-                                worse net
-top          1.75% (12.3 mV)    VDD 1.52%, VSS      cre_top-route-6
-                                1.63% (11.4 mV)
-engine       2.5%               VDD 2.07%, VSS      sum of the two, an
-                                2.18%               upper bound
+slice        0.75% (5.3 mV)     VDD 0.52% (3.65     cre_slice-route-6
+                                mV), VSS 0.49%
+top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-9
+                                1.23% (8.6 mV)
+engine       2.5%               VDD 1.17%, VSS      sum of the two, an
+                                1.72%               upper bound
 ===========  =================  ==================  =========================
 
 The shares of the two levels take the whole 2.5%, so no share is left for
 your package, bumps and grid above the bump points. Against the measured
-figures, 0.43% of the supply remains on VDD and 0.32% on VSS (3.0 mV and
-2.2 mV). The drop of your package, bumps and grid above the bump points
+figures, 1.33% of the supply remains on VDD and 0.78% on VSS (9.3 mV and
+5.5 mV). The drop of your package, bumps and grid above the bump points
 must fit in that margin, unless your chip's budget gives the engine the full
 2.5% from the bump points.
 
-The engine draws 529.5 mW in sign-off (cre_top-route-6), of which each slice
-takes 65.4 mW (cre_slice-route-3), about 93 mA at 0.7 V.
+The engine draws 522.8 mW in sign-off (cre_top-route-9), of which each slice
+takes 64.4 mW (cre_slice-route-6), about 92 mA at 0.7 V. Sign-off takes the
+staging macros' power from their Liberty views, 51.6 mW of each slice's
+64.4 mW, which is more than the 2 mW a macro that the specification
+states, so the drop is judged at a higher current than required.
 
 Resets
 ------
@@ -572,9 +572,8 @@ Open items
 ----------
 
 The items below are open against the specification's limits. Each figure
-comes from cre_slice-route-3 and cre_top-route-6 (the own checks of both
-together), unless the row names another run, and the next routed pass will
-refresh them.
+comes from release run 1 (cre_slice-route-6 with cre_top-route-9, the own
+checks of both together), unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -584,73 +583,40 @@ refresh them.
      - figure
      - limit
      - run
-   * - clock insertion across the hierarchy
-     - 662.8 ps at SS
-     - 600 ps
-     - own check ``make sta-clocks``
    * - clock skew across the hierarchy
-     - 215.1 ps at SS, 169.3 ps at TT, 143.5 ps at FF, top registers from
-       447.6 ps and slices up to 662.8 ps
+     - 164.1 ps at SS, 131.4 ps at TT, 112.3 ps at FF, top registers from
+       389.8 ps and slices up to 553.8 ps at SS
      - 100 ps
      - own check ``make sta-clocks``
-   * - clock transition
-     - 288 pins over at SS (worst 98.8 ps at the trunk's first buffer, 8 at
-       the top and 35 in each slice at its macro clock buffers), 67 at TT,
-       58 at FF
-     - 60 ps
-     - own check ``make sta-clocks``
-   * - slice clock budget
-     - latency 283 ps, skew 103 ps at SS
-     - shares of 250 ps and 40 ps
-     - sign-off, cre_slice-route-3
    * - flat setup, ``func``
-     - -89.6 ps at SS on 2,496 endpoints, from ``rail7_tx_ready`` through the
-       slice into its report queue's clock gate
+     - -36.1 ps at SS on 46 endpoints, worst at a clock-gate enable of the
+       segmenter (``u_segmenter/_1241__leaf_370/ENA``)
      - 0
      - own check ``make sta-flat``
    * - flat hold
-     - -7.2 ps at FF on 118 endpoints, from the rail ports into the slices'
-       receive buffers (``rail2_rx_flow[0]`` to ``g_rail[2].u_slice``), in
-       ``func`` and in ``shift``
+     - -18.3 ps at FF on 234 endpoints, into the slices' receive buffers
+       (``g_rail[3].u_slice/u_rx_buffer``), in ``func`` and in ``shift``
      - 0
      - own check ``make sta-flat``
    * - clock trunk wire below M5
-     - slice 146.7 um on 36 nets, top 308.9 um on 46 nets
+     - slice 404.1 um on 70 nets, top 319.9 um on 114 nets, with 83.6 um and
+       187.7 um of pin access counted apart
      - 0
      - own check ``make clock-layers``
-   * - slice utilization
-     - 54.26%
-     - 53%
-     - sign-off, cre_slice-route-3
-   * - scan chain order
-     - stitched by location before the tree, at the cost of hold buffers on
-       the scan paths (2,188 in the slice, 4,849 at the top). The shift
-       simulation checks length and parity only.
-     - ordered by clock leaf
-     - cre_slice-route-3, cre_top-route-2
-   * - ``scan_en`` in the functional mode
-     - the flow gives ``scan_en`` four ``core_clk`` cycles and the scan inputs
-       eight, which rests on ``scan_en`` settling within 5 ns. Sign-off holds
-       ``scan_en`` at 0 in ``func`` and times both in ``shift``.
-     - none in sign-off
-     - flow constraints of the top
    * - engine cells
-     - about 282,600 in synthesis (eight slices of 30,762 and a top of
-       36,491), 369,392 placed
+     - 282,543 in synthesis (eight slices of 30,762 and a top of 36,447)
      - planned 215,000
-     - cre_slice-route-3, cre_top-route-2
+     - ``make cells``, 48d0d6f
    * - mutant survivors
-     - two survivors in the top's slot table, which no test can kill. One is
-       proven out. The other rests on an unproven property of the tracker and
-       segmenter (no descriptor joins a slot that a descriptor already owns).
+     - two survivors in the top's slot table, which no test can kill. Both
+       are shown to be equivalent to the design by proofs (``make
+       proof-slice``, ``make -j3 proof-owner``).
      - 85% caught, 70% in control logic (met, 97% and 95%)
-     - sign-off ``mutants`` in CI
+     - sign-off ``mutants``
 
-The clock items hold the flat setup miss in place. The top's registers reach
-their clock about 100 ps before the slices' registers, and balancing them to
-the slices would move the port budgets' reference later by as much. That
-would bring the rail ports' setup miss into the top's own sign-off, so the
-slice's ``tx_ready`` path must be shortened first. The hand-off constraints
-carry the reference of the top's sign-off. A flat analysis that takes the
-mean over every register of the engine, slice flops included, puts it about
-100 ps later and reads the setup miss above.
+The three clock and timing items have one cause. The top's registers reach
+their clock about 100 ps before the slices' registers, because the top's
+tree stage no longer adds delay buffers to its rail roots. In the previous
+routed pass (cre_slice-route-4 with cre_top-route-7) the same structure gave
+flat setup +13.6 ps, hold +1.9 ps and 79.2 ps of skew.
+

@@ -422,8 +422,11 @@ M8 and M9 joins each slice's M7 straps from M8.
 The static IR-drop limit of 2.5% of the supply is shared out as 0.75% inside
 the slice and 1.75% at the top, because the drops add. At the typical supply
 of 0.7 V that is 5.3 mV inside the slice and 12.3 mV at the top. Each staging
-macro is taken at 2 mW, 16 mW for a slice. The top is fed at stated bump
-positions, not along every strap.
+macro is taken at 2 mW, 16 mW for a slice. Sign-off takes the macros' power
+from their Liberty views instead, 51.6 mW of a slice's 64.4 mW in its
+workload (cre_slice-route-6), so the drop is judged at a higher current than
+the specification requires. The top is fed at stated bump positions, not
+along every strap.
 
 The bumps form an array at a 40 um pitch, 4 rows by 23 columns centred on
 the die, with VDD and VSS alternating along rows and columns, so that each

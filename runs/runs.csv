@@ -27,3 +27,5 @@ cre_slice-route-4,4017964,cre_slice,final,0.092,0.000,0.008,0,0,4842,36213,signo
 cre_top-route-7,b715b10,cre_top,final,0.028,,0.001,0,0,,,flow figures after the ECO stage (not signed off); slices of cre_slice-route-4; flat timing passes every corner and mode; insertion 529.6 ps and skew 79.2 ps at SS; 8 clock pins over 60 ps
 cre_slice-route-5,850fa03,cre_slice,final,0.112,0.000,0.005,0,0,4836,36157,signoff figures; root clock net split by a repeater; core 461 rows; utilization 52.43%; clock latency 236.8 ps and skew 26.8 ps; rpt_data[28] at 104.3 ps fails electrical
 cre_top-route-8,850fa03,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of a partial run; slices of cre_slice-route-5; die 160.65 um with 4 bump rows; IR drop VSS 1.82% fails; drc not run
+cre_slice-route-6,5a6df81,cre_slice,final,0.108,0.000,0.006,0,0,4836,36160,signoff figures of release run 1; slice M7 straps at 5.4 um; 12 output ports buffered in the ECO; utilization 52.44%; IR 0.52%; SIGNOFF PASS
+cre_top-route-9,5a6df81,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of release run 1; IR VSS 1.23%; SIGNOFF PASS; flat setup -36.1 ps, hold -18.3 ps and skew 164.1 ps fail the own checks

@@ -10,31 +10,27 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions, clock trunks on M5 and up) applied by a build script.
 
-![Routed engine top, cre_top-route-7](runs/cre_top-final.png)
+![Routed engine top, cre_top-route-9](runs/cre_top-final.png)
 
 ## Status
 
-The rail slice passes sign-off on its fourth routed pass (`SIGNOFF PASS
-cre_slice`, cre_slice-route-4, `runs/cre_slice-signoff-6.txt`). The top was
-rebuilt on that slice and routed through its ECO stage (cre_top-route-7),
-and the project's own checks across both levels now pass on flat timing at
-every corner and mode and on clock insertion and skew. The top has not been
-through sign-off on the new slice: its last `SIGNOFF PASS cre_top`
-(cre_top-route-6) was on the previous slice and outline. Still open, each
-with its figure in `signoff/pending`: eight clock pins at 63 ps to 65 ps
-against 60 ps (one in each slice), trunk clock wire below M5 at both levels,
-slice utilization at 53.40% against the band of 52% to 53%, the top's
-sign-off, and mutant survivor 101's proof for the current drain.
+Release run 1 (`runs/release-1.rst`) rebuilt both levels from a clean clone
+of 5a6df81 with `make signoff`. Both levels pass sign-off on it:
+`SIGNOFF PASS cre_slice` (cre_slice-route-6, 28 checks) and
+`SIGNOFF PASS cre_top` (cre_top-route-9, 29 checks). The engine is not
+released as 1.0, because three of the project's own checks across the
+hierarchy fail:
 
-Figures are from the runs named beside them. The slice, top and own-check
-figures of this pass were made on the flow of 4017964 (the top's ECO stage
-on that of b715b10), with the RTL of a9c07ec.
+- flat timing, setup -36.1 ps at SS and hold -18.3 ps at FF, and clock skew
+  164.1 ps at SS, because the top's registers now arrive about 100 ps before
+  the slices' (they were balanced in cre_top-route-7, whose flat checks
+  passed);
+- trunk clock wire below M5 at both levels.
+
+Each open item stands in `signoff/pending` with its figure. Every figure
+below is from release run 1 at 5a6df81 unless another run is named.
 
 ## Targets and results
-
-Each figure names the run (a record in `runs/`) and the commit it was made
-at. Figures from the tree stage rest on placement parasitics and are
-estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,26 +38,26 @@ estimates.
 | accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, a9c07ec |
 | top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 | top bench `workload`, a9c07ec |
 | engine cells in synthesis | planned 215,000 | 282,543 (slices 8 x 30,762, top 36,447) | cre_engine-cells-1, 48d0d6f |
-| slice sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_slice-route-4, 4017964 |
-| slice setup WNS, func, SS / hold WNS, FF | 0 / 0 | +92.0 ps / +7.6 ps | cre_slice-route-4, 4017964 |
-| slice clock latency, skew, slew at SS | 270 ps and 40 ps shares, 60 ps | 218 ps, 29.7 ps, 31.7 ps | cre_slice-route-4, 4017964 |
-| slice IR drop | 0.75% | 0.58% | cre_slice-route-4, 4017964 |
-| slice utilization | 52% to 53% | 53.40% | cre_slice-route-4, 4017964 |
-| slice die area | at most 14,450 um2 | 13,699 um2 (111.024 by 123.39 um) | cre_slice-route-4, 4017964 |
-| top sign-off | `SIGNOFF PASS` | not run on the new slice (last pass: cre_top-route-6, 246bc5c, on the previous slice) | cre_top-route-7 |
-| top die area, outline | at most 158,000 um2, about 6:1 | 150,629 um2, 950.4 by 158.49 um, 6.0:1 | cre_top-route-7, b715b10 |
-| top router markers | 0 | 0, also after the ECO stage | cre_top-route-7, b715b10 |
-| flat setup WNS, every corner and mode | 0 | +13.6 ps (SS func) | own check, cre_slice-route-4 with cre_top-route-7 |
-| flat hold WNS, every corner and mode | 0 | +1.9 ps (FF) | own check, same runs |
-| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 529.6 / 419.5 / 356.6 ps | own check, same runs |
-| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 79.2 / 71.5 / 66.5 ps | own check, same runs |
-| clock pins over 60 ps, every corner and mode | 0 | 8, one in each slice, worst 64.6 ps at SS | own check, same runs |
-| trunk clock wire routed below M5 | 0 | slice 290.3 um, top 205.1 um (pin access 88.9 um and 192.1 um apart) | own check, same runs |
-| hold cells at the tree stage | no limit | slice 903 (5,039 in cre_slice-route-3), top 546 (4,849 in cre_top-route-6) | cre_slice-cts-3, cre_top-cts-1 |
-| SLVT share | at most 28% | 14.8% of the engine | own check, same runs |
-| channels between slices | at most 12 um | 8.64 um | own check, same runs |
-| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, same runs |
-| control outputs unknown after reset | 0 | 0 at both levels | own check, same runs |
+| slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-6, 5a6df81 |
+| top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-9, 5a6df81 |
+| slice setup WNS, SS / hold WNS, FF | 0 / 0 | +107.6 ps / +5.8 ps | cre_slice-route-6, 5a6df81 |
+| top setup WNS, SS / hold WNS, FF | 0 / 0 | +46.1 ps / +0.8 ps | cre_top-route-9, 5a6df81 |
+| slice clock latency and skew at SS | 270 ps and 40 ps shares | 237.4 ps, 27.1 ps | cre_slice-route-6, 5a6df81 |
+| IR drop, slice / top | 0.75% / 1.75% | 0.52% / 1.23% | cre_slice-route-6, cre_top-route-9 |
+| slice utilization | 52% to 53% | 52.44% | cre_slice-route-6, 5a6df81 |
+| slice die area | at most 14,450 um2 | 13,939 um2 (111.024 by 125.55 um) | cre_slice-route-6, 5a6df81 |
+| top die area, outline | at most 158,000 um2, about 6:1 | 152,682 um2, 950.4 by 160.65 um, 5.9:1 | cre_top-route-9, 5a6df81 |
+| router and DRC markers | 0 | 0 at both levels | release run 1, 5a6df81 |
+| flat setup WNS, every corner and mode | 0 | -36.1 ps (SS func, 46 endpoints) | own check, release run 1 |
+| flat hold WNS, every corner and mode | 0 | -18.3 ps (FF, 234 endpoints) | own check, release run 1 |
+| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 553.8 / 437.0 / 370.7 ps | own check, release run 1 |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 164.1 / 131.4 / 112.3 ps | own check, release run 1 |
+| clock pins over 60 ps, every corner and mode | 0 | 0 (worst 58.0 ps at SS) | own check, release run 1 |
+| trunk clock wire routed below M5 | 0 | slice 404.1 um, top 319.9 um (pin access 83.6 um and 187.7 um apart) | own check, release run 1 |
+| SLVT share | at most 28% | 14.9% of the engine | own check, release run 1 |
+| channels between slices | at most 12 um | 8.64 um | own check, release run 1 |
+| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, release run 1 |
+| control outputs unknown after reset | 0 | 0 at both levels | own check, release run 1 |
 | mutants caught, slice / top | 85% and 70% in control logic | 100% and 100% / 96.7% and 95% | sign-off `mutants`, a9c07ec |
 
 The engine was planned at 215,000 cells, 25,000 for each slice and 15,000 for
