@@ -88,4 +88,19 @@ Hand-off
 32 files with their manifest, and read both GDS back in KLayout: the top's
 GDS holds the slice's cells merged, and its eight ``cre_slice`` instances
 have the same shapes as the slice's own GDS. The integrator's timing check
-(``make handoff-check``) is given below once it has run.
+(``make handoff-check``, 632 s) passed. Each level timed from its hand-off
+views matches the project's constraints within 0.001 ps, and the two levels
+read flat from the hand-off views match the flat check within 0.1 ps once
+the port budgets' reference is allowed for:
+
+.. code-block:: text
+
+   corner mode   check       flat  hand-off  same path  port shift  off by  path
+   SS     func   setup      -36.1      45.1       45.1        81.2   -0.01  desc_valid to u_segmenter/_1241__leaf_370/ENA
+   FF     func   hold       -18.3     -63.7      -63.7       -45.4    0.03  rail3_rx_header[59] to g_rail[3].u_slice/u_rx_buffer/out_data[191]$_DFFE_PP_/D
+
+Both flat misses are port paths. The flat check counts the port budgets from
+the mean arrival over every register of the engine, and the hand-off
+constraints from the mean over the top's own registers, 81.2 ps earlier at
+SS. With the top's registers balanced to the slices' again, the two
+references meet.
