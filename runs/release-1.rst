@@ -103,4 +103,4 @@ Both flat misses are port paths. The flat check counts the port budgets from
 the mean arrival over every register of the engine, and the hand-off
 constraints from the mean over the top's own registers, 81.2 ps earlier at
 SS. With the top's registers balanced to the slices' again, the two
-references meet.
+references should meet; that was not run.
