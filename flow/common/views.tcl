@@ -24,9 +24,19 @@ read_sdc $::env(PROJECT_ROOT)/constraints/$level/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract a routed level, and estimate a placed one. The kit has one set of
-# extraction rules, so every corner reads the same parasitics.
+# extraction rules, so every corner reads the same parasitics. The timer sees
+# extracted parasitics only once they are read back from SPEF: without that,
+# the views of cre_slice-route-6 held pin loads alone, and the slice's mean
+# register arrival read 172.9 ps at SS instead of 249.3 ps.
 if {$routed} {
+  source $::env(PROJECT_ROOT)/flow/common/via_resistance.tcl
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $out/${level}_${corner}.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
@@ -35,12 +45,13 @@ if {$routed} {
   }
 }
 
-# Record the mean and latest clock arrival at the level's registers and
+# Record the mean, latest and earliest clock arrival at the level's registers and
 # macros, which the top balances its own registers to
 if {$tree} {
   set total 0.0
   set count 0
   set latest 0.0
+  set earliest 1e9
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */wclk]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(SDFH|DFF|fakeregfile)} $cell]} continue
@@ -48,15 +59,20 @@ if {$tree} {
     if {$arrival eq "" || $arrival eq "INF"} continue
     set total [expr {$total + $arrival}]
     set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
     incr count
   }
-  set mean [expr {$count ? $total / $count : 0}]
+  if {$count == 0} {
+    utl::error FLW 993 "No register or macro clock pin has a clock arrival"
+  }
+  set mean [expr {$total / $count}]
   set fh [open $out/${level}_${corner}_clock.txt w]
   puts $fh "mean_arrival_ps $mean"
   puts $fh "latest_arrival_ps $latest"
+  puts $fh "earliest_arrival_ps $earliest"
   puts $fh "sinks $count"
   close $fh
-  puts "views: mean clock arrival $mean ps, latest $latest ps, over $count sinks"
+  puts "views: mean clock arrival $mean ps, latest $latest ps, earliest $earliest ps, over $count sinks"
 }
 
 # Write the model with the tree's own latency, not the source's

@@ -104,31 +104,42 @@ proc delay_loads {net master index} {
   return $delayed
 }
 
-proc latest_register_arrival {} {
+# Earliest and latest clock arrival at the top's registers, in ps
+proc register_arrival_range {} {
+  set earliest 1e9
   set latest 0.0
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {![regexp {^(SDFH|DFF)} $cell]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
+    set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
   }
-  return $latest
+  if {$latest == 0.0} {
+    utl::error FLW 977 "No top register has a core_clk arrival"
+  }
+  return [list $earliest $latest]
 }
 
-# Delay the rail roots until the top's latest register meets the target: the
-# arrival at the slice pin plus the given insertion of the slice, from its
-# timing view's record. Every rail gets the same delay.
-proc balance_rail_roots {rail_names slice_pin slice_insertion delay_master} {
+# Delay the rail roots until the middle of the top's register arrivals meets
+# the middle of the slices' (the arrival at the slice pin plus the middle of
+# the slice's own earliest and latest insertion, from its timing view's
+# record), within half a delay buffer. Centring the two ranges on each other
+# gives the smallest skew across the hierarchy. Every rail gets the same
+# delay.
+proc balance_rail_roots {rail_names slice_pin slice_earliest slice_latest delay_master} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set target [expr {[get_property [get_pins $slice_pin] arrival_max_rise] + $slice_insertion}]
+  set pin_arrival [get_property [get_pins $slice_pin] arrival_max_rise]
+  set target [expr {$pin_arrival + ($slice_earliest + $slice_latest) / 2.0}]
   set rail_nets {}
   foreach name $rail_names { lappend rail_nets [$block findNet $name] }
   set added 0
-  set latest [latest_register_arrival]
-  while {$latest < $target - 10.0 && $added < 30} {
+  lassign [register_arrival_range] earliest latest
+  set middle [expr {($earliest + $latest) / 2.0}]
+  while {$middle < $target - 10.0 && $added < 30} {
     set next {}
     foreach net $rail_nets {
       lappend next [delay_loads $net $delay_master ${added}_[llength $next]]
@@ -136,8 +147,9 @@ proc balance_rail_roots {rail_names slice_pin slice_insertion delay_master} {
     set rail_nets $next
     incr added
     estimate_parasitics -placement
-    set latest [latest_register_arrival]
+    lassign [register_arrival_range] earliest latest
+    set middle [expr {($earliest + $latest) / 2.0}]
   }
-  utl::info FLW 951 [format "Top registers: latest arrival %.1f ps against %.1f ps at the slices, %d delay buffers a rail" \
-    $latest $target $added]
+  utl::info FLW 951 [format "Top registers: %.1f to %.1f ps, middle %.1f ps against %.1f ps at the slices (pin %.1f ps, own %.1f to %.1f ps), %d delay buffers a rail" \
+    $earliest $latest $middle $target $pin_arrival $slice_earliest $slice_latest $added]
 }

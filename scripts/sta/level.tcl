@@ -53,15 +53,8 @@ puts "level: wrote $out/$level.v"
 # Write one SPEF a corner. The ASAP7 rules hold a single process corner, so
 # one extraction serves all three.
 if {$parasitics eq "extract"} {
-  # Give the cuts the kit's via resistance, as the platform's setRC.tcl
-  # states it, because the rules file has none
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    set cut [$tech findLayer $layer]
-    if {$cut ne "NULL"} {
-      $cut setResistance $ohms
-    }
-  }
+  source [file join [file dirname [info script]] ../../flow/common/via_resistance.tcl]
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   foreach corner $corners {
