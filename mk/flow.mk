@@ -69,12 +69,11 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(call orfs,cre_slice,$(SLICE_RTL),finish)
 
-# Routed-database ECO: the misses that extraction shows after routing are
-# mended on 5_route.odb into 6_1_fill.odb, and the final report and GDS are
-# written again from it. The graded views come first, because make expands
-# the whole recipe, and with it the trunk layer, before its first line runs.
-# In a clean checkout the ECO otherwise started with no clock layers
-# (GRT-0062).
+# Mend the misses that extraction shows after routing, on 5_route.odb into
+# 6_1_fill.odb, then write the final report and GDS again from it. The graded
+# views come first, because make expands the whole recipe, and with it the
+# trunk layer, before its first line runs. In a clean checkout the ECO
+# otherwise started with no clock layers (GRT-0062).
 eco_stage = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco) && \
   $(call orfs,$(1),$(2),do-6_report do-gds)
 
@@ -90,7 +89,7 @@ SLICE_CHECK_DB ?= $(SLICE_RESULTS)/3_place.odb
 slice-check:
 	$(call check_level,cre_slice,$(SLICE_CHECK_DB),$(if $(findstring 3_place.odb,$(SLICE_CHECK_DB)),legal,global))
 
-# Abstract and timing views of the finished slice, one session per corner.
+# Abstract and timing views of the finished slice, one OpenROAD run per corner.
 # SLICE_VIEW_DB=$(SLICE_RESULTS)/3_place.odb gives early views of the placed slice.
 SLICE_VIEW_DB ?= $(SLICE_RESULTS)/6_final.odb
 slice-views: $(if $(findstring 6_final,$(SLICE_VIEW_DB)),slice-eco,slice-place)
@@ -208,7 +207,7 @@ early-inputs: slice-gp top-synth
 	cp $(TOP_RESULTS)/1_2_yosys.v build/cre_top/early/cre_top.v
 	@echo "early inputs: build/cre_slice/early/cre_slice.odb build/cre_top/early/cre_top.v"
 
-# Environment of an own OpenROAD session on a level: $(1) level, $(2) database
+# Environment of a standalone OpenROAD run on a level: $(1) level, $(2) database
 flow_session = env PROJECT_ROOT=$(CURDIR) GRADE_DIR=$(GRADE_DIR) LEVEL=$(1) DB=$(2) \
   PLATFORM_DIR=$(KIT_DIR) LIB_DIR=$(GRADE_DIR)/lib
 

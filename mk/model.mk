@@ -1,6 +1,6 @@
 # Murphi models of the slice
 
-# keep whichever goal the other makefiles chose as the default
+# Keep whichever goal the other makefiles chose as the default
 model_default_goal := $(.DEFAULT_GOAL)
 
 MODEL_BUILD := build/model

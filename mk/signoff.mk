@@ -1,14 +1,13 @@
 # Sign-off of both levels, outside CI
-#
-# Rebuilds each level to GDS, runs the signoff command on both, then the
-# project's own checks. Every step runs even when an earlier one fails, and
-# the target fails if any did.
 
 SIGNOFF_OWN_CHECKS := sta-flat sta-clocks clock-layers slvt-share utilization \
   xcheck-slice xcheck-top scan-flush-slice scan-flush-top
 
 .PHONY: signoff signoff-slice signoff-top signoff-checks signoff-checks-test
 
+# Rebuild each level to GDS, run the signoff command on both, then the
+# project's own checks. Every step runs even when an earlier one fails, and
+# the target fails if any did.
 signoff:
 	$(MAKE) -k signoff-slice signoff-top signoff-checks
 

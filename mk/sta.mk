@@ -42,13 +42,13 @@ sta_args = --slice-db $(STA_SLICE_DB) --top-db $(STA_TOP_DB) --out $(STA_OUT) --
 sta-flat:
 	python3 scripts/sta/flat.py timing $(sta_args) --report $(STA_TIMING_REPORT)
 
-# Insertion, skew and transition of the clock trees, from the same sessions
+# Insertion, skew and transition of the clock trees, from the same timing runs
 sta-clocks:
 	python3 scripts/sta/flat.py clocks $(sta_args) --report $(STA_CLOCKS_REPORT)
 
 # Show each check refusing a bad input, at SS in the functional mode. The
-# clock cases need a tree, so under ideal clocks they get sessions of their
-# own with the clocks propagated.
+# clock cases need a tree, so under ideal clocks they get timing runs of
+# their own with the clocks propagated.
 STA_TEST := build/sta/test
 sta_test = $(MAKE) --no-print-directory STA_CORNERS=SS STA_MODES=func STA_INPUTS=$(STA_INPUTS)
 sta_test_clocks = $(sta_test) $(if $(filter 1,$(STA_DEV_IDEAL)),STA_DEV_IDEAL=0 STA_OUT=$(STA_TEST)/clocks)

@@ -4,12 +4,12 @@ PYTHON ?= python3
 
 .PHONY: test-model test-fp ci
 
-# check the reference model and its generated case file
+# Check the reference model and its generated case file
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -p no:cacheprovider -q model/test_cre_model.py
 	$(PYTHON) model/fp.py
 
-# run the adder lane against the exact model's vectors
+# Run the adder lane against the exact model's vectors
 test-fp:
 	bash tests/fp_add/run.sh
 
@@ -17,7 +17,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
 
-# sign-off's function checks on the RTL, each with its own output folder
+# Sign-off's function checks on the RTL, each with its own output folder
 bench-slice:
 	signoff run signoff/cre_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice_bench
 
@@ -30,14 +30,14 @@ mutants-slice:
 mutants-top:
 	signoff run signoff/cre_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_mutants
 
-# constraints and taps of each level before routing
+# Constraints and taps of each level before routing
 early-slice: early-inputs
 	signoff run signoff/cre_slice.toml --early build/cre_slice/early/cre_slice.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice_early
 
 early-top: early-inputs
 	signoff run signoff/cre_top.toml --early build/cre_top/early/cre_top.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
-# everything that CI runs: the function checks and the flow side by side,
+# Everything that CI runs: the function checks and the flow side by side,
 # seven threads each
 CI_JOBS ?= 7
 

@@ -20,7 +20,7 @@ DIVIDER = re.compile(r"(?<!\\)/")
 
 # Classes of the cells that the flow adds, by the leaf of the instance name.
 # The ECO stage's own repair takes the tool's names, so its hold and repair
-# cells fall in those classes; only the cells it names itself count as ECO.
+# cells fall in those classes. Only the cells it names itself count as ECO.
 ADDED = [
     ("scan", re.compile(r"^(scan_lockup_|scan_out\w*buffer$)")),
     ("clock tree", re.compile(r"^(clkbuf_|clkload\d|delaybuf_|clkdly_|clkleaf_|clkmacro_|clktree_|.*_leaf_\d+$)")),

@@ -1,13 +1,10 @@
-"""Floorplan targets of a placed level.
-
-Run under OpenROAD's Python: CHECK_DB=... CHECK_LEVEL=cre_slice
-openroad -python -exit -no_init scripts/check_floorplan.py
-"""
+"""Floorplan targets of a placed level."""
 
 import os
 import re
 import sys
 
+# Run under OpenROAD's Python (openroad -python -exit -no_init), which provides odb
 import odb
 
 PROJECT_ROOT = os.environ.get("PROJECT_ROOT", os.getcwd())
@@ -119,8 +116,8 @@ def check_macros(check, block, level, targets):
         bank, half = int(match.group(1)), match.group(2)
         banks.setdefault(bank, {})[half] = inst
         orientation = inst.getOrient()
-        # The kit's pins are on the macro's west edge: the low half is
-        # mirrored so that its pins face east, into the bank's channel
+        # Mirror the low half so that its pins face east into the bank's
+        # channel, because the kit puts the pins on the macro's west edge
         expected = "MY" if half == "lo" else "R0"
         check.expect(orientation == expected, f"{name} orientation {orientation}, pins toward the channel")
         offset = microns(block, inst.getBBox().yMin() - core.yMin())

@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 """Long-life grade of the ASAP7 kit."""
 
-# The derate is not written into the Liberty tables. Scaling the slow tables
-# by 1.04 would also slow every early path at SS, which weakens the hold check
-# there, so the grade raises only the late cell derate, in an SDC fragment that
-# every mode's SDC sources after its own 5% OCV. The transition limits go into
-# the graded Liberty, because the flow's repair and sign-off's electrical check
-# both read the Liberty limits.
-
 import argparse
 import gzip
 import json
@@ -129,6 +122,8 @@ def format_value(value):
     return f"{value:.6g}"
 
 
+# Write the transition limits into the graded Liberty, because the flow's
+# repair and sign-off's electrical check both read the Liberty limits
 def grade_liberty(text, path, data_ps, clock_ps):
     """Clamp the default, data and clock transition limits of one library."""
     scale = time_scale(text, path)
@@ -245,6 +240,9 @@ def write_text(path, text):
         path.write_text(text)
 
 
+# Raise only the late cell derate, in an SDC fragment that every mode's SDC
+# sources after its own 5% OCV. Scaling the slow Liberty tables by 1.04 would
+# also slow every early path at SS and weaken the hold check there.
 def write_derate(out, derates, macros):
     lines = [
         "# Long-life grade: late cell derate, written by scripts/grade.py",

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Scan flush of a stitched netlist.
-
-scan_flush.py --db DB [--db BLOCK_DB] --order ORDER --top MODULE --work DIR
-"""
+"""Scan flush of a stitched netlist."""
 
 import argparse
 import glob

@@ -209,7 +209,7 @@ module cre_slice_tb;
   logic [63:0]  last_cd_data;
 
   // -----------------------------------------------------------------------
-  // Helpers
+  // Common tasks
   // -----------------------------------------------------------------------
 
   function automatic void fail(string text);
@@ -609,7 +609,7 @@ module cre_slice_tb;
     model.latency_limit = 8;
     chunks = 32;
 
-    // Issue the local descriptors ahead; eight take slots, the rest wait
+    // Issue the local descriptors ahead. Eight take slots and the rest wait.
     phase("descriptors issued ahead, 32 chunks of four contributions");
     for (int i = 0; i < chunks; i++)
       send_descriptor(make_chunk_descriptor(16'h1000, 16'(i), 8'd4, i % 2, 23'(i)));
@@ -990,7 +990,7 @@ module cre_slice_tb;
     if (model.frames_done != 0 || cd_out_count != 8)
       fail("a chunk drained or a descriptor passed before the local contributions");
 
-    // Local contributions complete the eight; the window moves on
+    // Complete the eight with local contributions, moving the window on
     phase("local contributions for chunks 0 to 7");
     base = cycle + 2;
     for (int i = 0; i < 8; i++)
@@ -1176,7 +1176,7 @@ module cre_slice_tb;
     if (model.report_counts[KindNoSlot] - noslots != 1)
       fail($sformatf("%0d no-slot reports for chunk 8, expected one", model.report_counts[KindNoSlot] - noslots));
 
-    // Complete chunks 1 to 7; the late contribution's slot times out in turn
+    // Complete chunks 1 to 7. The late contribution's slot times out in turn.
     base = cycle + 2;
     for (int i = 1; i < 8; i++)
       plan_contribution(2'(i % 4), peer[i], base + 64 * (i - 1), 1);
@@ -1585,7 +1585,7 @@ module cre_slice_tb;
 
   // Leave a complete chunk in one slot, with the lower banks half taken, then
   // open a chunk at full rate. The new chunk belongs in another bank, so the
-  // complete one drains at once; in its own bank the drain would wait.
+  // complete one drains at once. In its own bank the drain would wait.
   task automatic check_allocation(int target);
     int order[8];
     logic [63:0] header[8];
@@ -2201,7 +2201,7 @@ module cre_slice_tb;
                     reference_reports_left, timeout));
     apply_reset(4, timeout);
 
-    // Compare against the file only; the bench's own model stays idle
+    // Compare against the file only, with the bench's own model idle
     cre_stage_probe_pkg::active = 0;
     reference_header = '0;
     reference_idle = 0;

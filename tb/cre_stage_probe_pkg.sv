@@ -3,7 +3,7 @@
 package cre_stage_probe_pkg;
 
   // Times of the staging line writes, oldest first. A bench that reads them
-  // sets active; other benches of the same macro model record nothing.
+  // sets active, and other benches of the same macro model record nothing.
   bit              active = 0;
   longint unsigned writes = 0;
   realtime         write_times[$];

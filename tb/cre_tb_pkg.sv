@@ -222,7 +222,7 @@ package cre_tb_pkg;
     return sum;
   endfunction
 
-  // Compare the adder against generated vectors; returns the number of mismatches
+  // Count adder mismatches against the generated vectors
   function automatic int fp_check_vectors(string path, output int checked);
     int file;
     int failures;
@@ -507,7 +507,7 @@ package cre_tb_pkg;
   // Self-check of the arithmetic and CRC
   // ---------------------------------------------------------------------
 
-  // Run the known cases; returns the number of failures
+  // Count failures among the known cases
   function automatic int self_check_basics();
     int failures;
     failures = 0;

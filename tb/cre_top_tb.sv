@@ -412,7 +412,7 @@ module cre_top_tb;
   endtask
 
   // -----------------------------------------------------------------------
-  // Scenario helpers
+  // Scenario tasks
   // -----------------------------------------------------------------------
 
   task automatic core_wait(int cycles_to_wait);
@@ -824,7 +824,7 @@ module cre_top_tb;
       host.post(probe);
       wait_recorded(probe, 200);
 
-      // Release the other holds; the identifier stays busy for rail r alone
+      // Release the other holds, leaving the identifier busy for rail r alone
       for (int k = 0; k < 8; k++)
         if (k != r && rails[k].holding) begin
           rails[k].holding = 0;
@@ -925,7 +925,7 @@ module cre_top_tb;
     bound_record(stuck, rail_cycles, rail_cycles + 60);
     wait_recorded(stuck, 20000);
 
-    // Rail 3 takes its descriptors again; their collectives are over, so their slots time out.
+    // Rail 3 takes its descriptors again. Their collectives are over, so their slots time out.
     // Only the descriptors past the rail queue come out: at most two in each of the two strip
     // stages and three in the slice.
     phase("dead rail: rail 3 back");

@@ -1,12 +1,5 @@
 # Timing and electrical ECO on a routed level
 
-# Misses are read from the kit's extraction of the routed block, and only
-# those are mended. Cells that were placed keep their place. The detailed
-# router, started on a routed block in a new session, did not keep the
-# routed nets (483,460 violations at 40% of its first pass on the slice),
-# so every signal wire is removed and the whole block is routed again along
-# the global routes. With nothing to mend, the block passes through.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -75,6 +68,8 @@ proc eco_net_pins {} {
   return $pins
 }
 
+# Read the misses from the kit's extraction of the routed block. Only those
+# are mended, and a block with none passes through.
 eco_extract
 
 # Hold margin into the hardened blocks. The top's own flat timing of the
@@ -107,8 +102,8 @@ if {[llength $skew_clocks]} {
     incr skew_misses [::port_skew::balance $clock $skew_target 1]
   }
 }
-# Nets over the extraction's slew target, counted under the design's limit
-# lowered to the target; the limit is the one that the routed SDC sets
+# Count the nets over the extraction's slew target by lowering the design's
+# limit, which the routed SDC sets, to the target
 set spef_slew_target [eco_setting ECO_SPEF_SLEW_TARGET ""]
 set spef_slew_misses 0
 if {$spef_slew_target ne ""} {
@@ -257,7 +252,10 @@ foreach inst $moved {
 }
 check_placement
 
-# Count the nets whose pins changed, then remove every signal wire
+# Count the nets whose pins changed, then remove every signal wire and route
+# the whole block again along the global routes. The detailed router, started
+# afresh on a routed block, did not keep the routed nets (483,460 violations
+# at 40% of its first pass on the slice).
 set pins_after [eco_net_pins]
 set rerouted 0
 dict for {name names} $pins_after {

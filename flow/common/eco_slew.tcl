@@ -1,13 +1,9 @@
 # Slew mend on extracted parasitics
 
-# The placement estimate can read far below the extraction: on
+# Mend the nets with a load over the target on the extraction, before any
+# other edit. The placement estimate can read far below the extraction (on
 # cre_top-route-5 a BUFx2 driving two loads 44 um apart read 59 ps estimated
-# and 104 ps extracted, so repair on the estimate left it. Nets with a load
-# over the target here are mended from the extraction, before any other
-# edit. A net whose wire adds more than split_ps to its driver's slew gets
-# its loads cut into groups with a buffer each, and any other gets a
-# stronger driver. Clock nets are left to the tree stage.
-
+# and 104 ps extracted), so repair on the estimate left such nets.
 namespace eval eco_slew {
   variable split_ps 25
   variable split_min 8
@@ -92,6 +88,8 @@ namespace eval eco_slew {
       }
       if {[get_property $pin direction] ne "input"} continue
       set net [get_nets -of_objects $pin]
+
+      # Leave clock nets to the tree stage
       set clocked 0
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         if {[llength [get_property $driver clocks]]} { set clocked 1 }
@@ -117,6 +115,10 @@ namespace eval eco_slew {
         set load_slew [expr {max($load_slew, [get_property $load slew_max])}]
       }
       set wire [expr {$load_slew - $driver_slew}]
+
+      # Split the loads of a net whose wire adds more than split_ps to its
+      # driver's slew into groups with a buffer each, and give any other net
+      # a stronger driver
       if {[llength $loads] > $split_min && $wire > $split_ps} {
         # Cut the loads into groups along the longer side of their box
         set points {}

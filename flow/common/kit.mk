@@ -38,5 +38,5 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
 export CLOCK_GATE_MIN_REGISTERS = 8
 
-# Every stage's session setup
+# Setup script that every stage reads
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)setup.tcl

@@ -1,16 +1,4 @@
 # Port registers held to the mean clock arrival
-#
-# Sign-off holds every register on a port path to within 5% of the period
-# (62.5 ps of core_clk) of the clock's mean arrival at its registers, at
-# every corner. The tree builder balances leaves, not port registers, and a
-# port register on a short leaf came 71 ps early at SS in the top's first
-# routed pass (g_rail[7].cfg_enable_stage2), while the flow's estimate
-# after the tree had put it within 40 ps. So the routed-block ECO runs this
-# on the extracted block, ahead of its timing repair. It measures each port
-# register's arrival at the slow corner with the helper that the port
-# budgets use, and puts delay buffers between its leaf net and its clock pin
-# where it is early by more than the target. A late register cannot be
-# mended this way; it is reported.
 
 source /opt/signoff/sdc.tcl
 
@@ -134,6 +122,16 @@ proc ::port_skew::latency_ps {corners} {
   expr {$worst * 1e12}
 }
 
+# Delay each port register that is early of the clock's mean arrival by more
+# than the target, with buffers between its leaf net and its clock pin, and
+# report any late one, which this cannot mend. Sign-off holds every register
+# on a port path to within 5% of the period (62.5 ps of core_clk) of the
+# clock's mean arrival at its registers, at every corner, and the tree
+# builder balances leaves, not port registers. One on a short leaf came 71 ps
+# early at SS in the top's first routed pass (g_rail[7].cfg_enable_stage2)
+# after the flow's estimate had put it within 40 ps, so the routed-block ECO
+# runs this on the extracted block ahead of its timing repair. Arrivals are
+# measured at the slow corner, as for the port budgets.
 proc ::port_skew::balance {clock target_ps dry} {
   variable buffer_cell
   variable buffer_ps

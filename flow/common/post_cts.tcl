@@ -1,4 +1,4 @@
-# Port budgets against the built tree
+# After the clock tree
 
 # Buffer the clock ports beside their pins, then make the level's own edits
 # to the built tree

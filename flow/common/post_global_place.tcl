@@ -55,9 +55,9 @@ foreach bterm [$block getBTerms] {
 # Join the new cells of the stage to VDD and VSS
 global_connect
 
-# The top's fences hold each rail's strip logic below its slice in global
-# placement, which places every region's cells over the whole region. They
-# go now. With them kept, the legalizer piled the cells of rail 5 (in the
+# Drop the top's fences now. They hold each rail's strip logic below its
+# slice in global placement, which places every region's cells over the whole
+# region. With them kept, the legalizer piled the cells of rail 5 (in the
 # place stage) and rail 4 (in the tree stage) into a wedge at the west edge
 # of their fences and left the rest empty, and global routing overflowed
 # there (3,715 edges at x = 500-530 and 600-630 um). Repair and clock

@@ -1,4 +1,4 @@
-# Placed level report at the slow corner
+# Placed level report at SS and FF
 
 set level $::env(LEVEL)
 set out $::env(REPORT_DIR)

@@ -1,16 +1,15 @@
 # Hold margins of the scan data paths
 
-# A scan data pin is checked for hold in every mode, because the scan flop's
-# view sets its SI hold check without a condition on SE. Repair runs first
-# with the level's hold margin on every other path, then the scan data pins
-# get a margin of their own, and then the shift mode's constraints are
-# repaired. Flops on one clock leaf read 13.5 ps to 18 ps of hold slack on
-# their SI pins after the tree, under the slice's 20 ps margin, which gave
-# most of the slice's 4,600 hold cells (cre_slice-cts-3).
+# SI pins of the scan flops. Each is checked for hold in every mode, because
+# the scan flop's view sets its SI hold check without a condition on SE.
 proc scan_data_pins {} {
   get_pins -quiet -hierarchical */SI
 }
 
+# Leave the scan data pins out of the stage's repair with the level's hold
+# margin. Flops on one clock leaf read 13.5 ps to 18 ps of hold slack on
+# their SI pins after the tree, under the slice's 20 ps margin, which gave
+# most of the slice's 4,600 hold cells (cre_slice-cts-3).
 proc exclude_scan_hold {} {
   set pins [scan_data_pins]
   if {[llength $pins]} {
@@ -18,6 +17,8 @@ proc exclude_scan_hold {} {
   }
 }
 
+# Repair the scan data pins with a margin of their own, then the shift
+# mode's constraints
 proc repair_scan_hold {} {
   set margin $::env(SCAN_HOLD_MARGIN)
   set pins [scan_data_pins]

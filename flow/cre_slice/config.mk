@@ -55,7 +55,7 @@ export PRE_CTS_TCL = $(LEVEL_DIR)clock.tcl
 # Leaf drivers: clock gates and buffers of at most this many registers each,
 # and the fanout of the last level of the tree above them. An ICGx4 with 24
 # registers read 54 ps of delay and 79 ps of slew at its registers at SS
-# (first try of cre_slice-cts-3); an ICGx5 with 16 comes to about 38 ps,
+# (first try of cre_slice-cts-3). An ICGx5 with 16 comes to about 38 ps,
 # and a BUFx6f matches it on the free groups.
 export CLOCK_GROUP_SIZE = 16
 export CLOCK_GROUP_SPAN_UM = 24

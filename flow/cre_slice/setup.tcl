@@ -1,4 +1,4 @@
-# Rail slice session setup
+# Rail slice stage setup
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

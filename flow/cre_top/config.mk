@@ -87,28 +87,32 @@ export SKIP_REPORT_METRICS = 1
 # Routing and ECO
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl
-# Timing repair on global routes keeps the buffers that slew repair put on
-# long nets (flow/cre_top/eco.tcl says why)
+# Keep the buffers that slew repair put on long nets when timing repair runs
+# on the global routes. In the first routed pass that repair took both
+# buffers out of each scan_in net of slice 0 (470 um from the port's buffer
+# to the slice) to gain setup, after the stage's slew repair had run, and
+# those nets read 751 ps of slew at sign-off. Any slew or capacitance miss
+# left is repaired again on the global routes.
 export SKIP_BUFFER_REMOVAL = 1
-# The routed-block ECO holds the port registers to the mean clock arrival
+# Hold the port registers to the mean clock arrival in the routed-block ECO
 export PORT_SKEW_CLOCKS = core_clk
 export PORT_SKEW_TARGET_PS = 40
-# and repairs slew and capacitance that extraction shows anywhere, 20% and
-# 10% below the limits: repaired to the limit, the last pass still had 24
-# pins over 100 ps at sign-off after the block was routed again
+# Repair slew and capacitance that extraction shows anywhere, 20% and 10%
+# below the limits. Repaired to the limit, the last pass still had 24 pins
+# over 100 ps at sign-off after the block was routed again.
 export ECO_REPAIR_DESIGN = 1
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
-# and repairs hold from registers into the slices against 26 ps in place of
-# the clock's 8 ps: flat timing read 15.6 ps less hold into a slice flop than
-# the slice's model did (cre_top-route-2, flow/common/eco_route.tcl)
+# Repair hold from registers into the slices against 26 ps in place of the
+# clock's 8 ps, because flat timing read 15.6 ps less hold into a slice flop
+# than the slice's model did (cre_top-route-2, flow/common/eco_route.tcl)
 export ECO_MACRO_HOLD_PS = 26
-# Hold repair leaves 30 ps of setup on the paths it lengthens: the last pass
+# Leave 30 ps of setup on the paths that hold repair lengthens. The last pass
 # read 37 ps less setup at sign-off than the ECO did, and its hold cells on
-# the desc_valid port's paths left -25.7 ps (cre_top-route-4)
+# the desc_valid port's paths left -25.7 ps (cre_top-route-4).
 export ECO_HOLD_SETUP_MARGIN = 30
-# Nets with a load over 85 ps on the extraction are mended before that
-# repair: the placement estimate read 59 ps and 60 ps where sign-off's
-# extraction read 104.1 ps and 99.8 ps on the last two nets over the limit
-# (cre_top-route-5, flow/common/eco_slew.tcl)
+# Mend nets with a load over 85 ps on the extraction before that repair.
+# The placement estimate read 59 ps and 60 ps where sign-off's extraction
+# read 104.1 ps and 99.8 ps on the last two nets over the limit
+# (cre_top-route-5, flow/common/eco_slew.tcl).
 export ECO_SPEF_SLEW_TARGET = 85

@@ -1,11 +1,6 @@
 # Engine top, after global routing
-#
-# The stage's timing repair may take buffers out of a long net to gain setup.
-# In the first routed pass it took both buffers out of each scan_in net of
-# slice 0 (470 um from the port's buffer to the slice), which then read
-# 751 ps of slew at sign-off; the stage's slew repair had run before it.
-# Buffer removal is off for the top (SKIP_BUFFER_REMOVAL), and any slew or
-# capacitance miss left here is repaired again on the global routes.
+
+# Repair the scan data pins' hold on the global routes, then report
 source $::env(PROJECT_ROOT)/flow/common/scan_hold_route.tcl
 report_worst_slack -max
 report_worst_slack -min

@@ -1,4 +1,4 @@
-# Engine top session setup
+# Engine top stage setup
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

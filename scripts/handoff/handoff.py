@@ -121,7 +121,7 @@ class Build:
         environment.update({key: str(value) for key, value in extra.items()})
         return environment
 
-    # Abstract and timing views, one session per corner
+    # Abstract and timing views, one OpenROAD run per corner
     def views(self):
         scripts = {"cre_slice": ROOT / "flow/common/views.tcl", "cre_top": HERE / "top_views.tcl"}
         for level in LEVEL_NAMES:

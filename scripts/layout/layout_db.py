@@ -1,4 +1,4 @@
-"""Layout database helpers"""
+"""Layout database access"""
 
 import os
 import sys

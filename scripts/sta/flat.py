@@ -174,7 +174,7 @@ def prepare_level(args, level, database, spef_folder, inputs):
                 spef_for_sta(given, copy)
 
 
-# Sessions
+# Timer runs
 
 def run_session(args, inputs, corner, mode):
     folder = args.out / f"{corner}_{mode}"

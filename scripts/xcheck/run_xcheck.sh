@@ -33,7 +33,7 @@ probe='^\(\s*\)cre_stage_probe_pkg::record_write();'
 [ "$(grep -c "$probe" tb/models/fakeregfile_128x64.sv)" = 1 ] || fail "the staging model's probe call was not found once"
 sed "s/$probe/\1;/" tb/models/fakeregfile_128x64.sv > "$out/fakeregfile_128x64.sv"
 
-# Write the gate netlists, with the test's edit on this level's own
+# Write the gate netlists, with any test edit on this level's netlist only
 write_netlist() {
   local netlist_level=$1 source=$2 netlist=$3 edit=$4 lefs=$5
   [ -f "$source" ] || fail "no netlist source at $source"

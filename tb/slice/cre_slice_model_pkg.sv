@@ -446,7 +446,7 @@ package cre_slice_model_pkg;
         complete_slot(s, cycle + 8);
     endfunction
 
-    // The slot waits to drain; completed_at estimates when the slice sees it complete
+    // Queue the slot's drain, with completed_at as the estimate of when the slice sees it complete
     function void complete_slot(int s, longint completed_at);
       frame done_frame;
       slots[s].state = SlotComplete;
@@ -472,7 +472,7 @@ package cre_slice_model_pkg;
       f = beat.flow;
       beats_accepted++;
 
-      // Start of a contribution; a closed flow reports its old one first
+      // Start of a contribution. A closed flow reports its old one first.
       if (beat.sop) begin
         if (flows[f].state == FlowOpen)
           fail_slot(flows[f].slot, "cut by rx_sop");
@@ -558,8 +558,8 @@ package cre_slice_model_pkg;
       cd_forward.push_back(descriptor);
     endfunction
 
-    // The slice may hand a slot to a waiting descriptor before the timeout or
-    // failed report of its old chunk comes out; take that as the slot's release.
+    // Take a waiting descriptor's slot as released, because the slice may hand it
+    // over before the timeout or failed report of its old chunk comes out.
     function bit release_freeing_slot();
       foreach (slots[s])
         if (slots[s].state == SlotFailing || slots[s].state == SlotTimingOut) begin
@@ -650,7 +650,7 @@ package cre_slice_model_pkg;
       end
     endfunction
 
-    // Count a drain held by tx_ready; one stall report for each frame
+    // Count a drain held by tx_ready, with one stall report for each frame
     function void tx_stall_tick(bit valid, bit ready);
       if (!(valid && !ready)) begin
         stall_count = 0;

@@ -500,7 +500,7 @@ package cre_slice_traffic_pkg;
         item.chunk.jobs_open--;
     endfunction
 
-    // Whether the head job of a flow may send its next beat now; cancels jobs that can no longer start
+    // Whether the head job of a flow may send its next beat now. Jobs that can no longer start are cancelled.
     function bit ready_to_send(int f);
       job item;
       chunk_plan chunk;
@@ -523,7 +523,7 @@ package cre_slice_traffic_pkg;
       if (item.next > 0)
         return 1;
 
-      // The first beat of a contribution; give up on one that waited too long
+      // First beat of a contribution, given up after waiting too long
       if (model.flows[f].state != FlowIdle)
         return 0;
       if (item.waiting_since < 0)
@@ -586,7 +586,7 @@ package cre_slice_traffic_pkg;
       return cycle - model.slots[s].last_activity > timeout / 4;
     endfunction
 
-    // Choose the next beat to present; returns 0 for an idle cycle
+    // Choose the next beat to present, or return 0 for an idle cycle
     function bit next_beat(output rx_beat_t beat);
       int candidates[$];
       int f;

@@ -532,7 +532,7 @@ package cre_top_bench_pkg;
     endfunction
 
     // Peers' contribution whose header count differs from the descriptor that follows it.
-    // It opens the slot before the entry exists (open, unmatched); the descriptor then fails the slot.
+    // It opens the slot before the entry exists (open, unmatched), and the descriptor then fails the slot.
     function void inject_mismatched_peer(logic [15:0] collective_id, logic [15:0] chunk_index, int contributions);
       chunk_model chunk;
       contribution peer;
@@ -674,7 +674,7 @@ package cre_top_bench_pkg;
       pending.push_back(first);
       pending.push_back(copy);
 
-      // Open and timeout of the slot have no entry; the copy is a bad header
+      // Open and timeout of the slot have no entry, and the copy is a bad header
       expect_unmatched += 2;
       expect_fails++;
       expect_drops++;
@@ -808,7 +808,7 @@ package cre_top_bench_pkg;
         end
       end
 
-      // Abandon chunks of dead collectives and muted rails; their slots time out
+      // Abandon chunks of dead collectives and muted rails, whose slots time out
       if (mute || owner.mute_rails[index] || owner.ended_unclean()) begin
         expect_fails++;
         note_dead_slot(2 * slot_timeout);
@@ -941,7 +941,7 @@ package cre_top_bench_pkg;
       int flow;
       int usable;
 
-      // Fill free flows in queue order; a paused contribution does not count against the limit
+      // Fill free flows in queue order. A paused contribution does not count against the limit.
       usable = flows_max;
       foreach (flows[f])
         if (flows[f] != null)
@@ -1049,7 +1049,7 @@ package cre_top_bench_pkg;
         check_failed($sformatf("rail %0d: chunk %08h line %0d sum %032h, expected %032h", index, frame.key,
                                frame_beat, data, frame.sum.lines[frame_beat]));
 
-      // Hold the rest of the frame where the plan says so
+      // Stall or hold the rest of the frame where its settings say so
       if (frame_beat == 0) begin
         if (frame.stall_cycles > 0) begin
           stall_left = frame.stall_cycles;
@@ -1318,8 +1318,8 @@ package cre_top_bench_pkg;
         check_failed($sformatf("%s: record %0d cycles late", item.name(), cycle - item.latest));
     endfunction
 
-    // A fault's record follows its slot event by the slot timeout, or at once; the upper
-    // bound holds only while records are taken as soon as they are offered
+    // A fault's record follows its slot event by the slot timeout, or at once. The upper
+    // bound holds only while records are taken as soon as they are offered.
     function void check_fault_timing(collective item);
       chunk_model chunk;
       longint low;
