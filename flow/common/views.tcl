@@ -29,7 +29,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # the views of cre_slice-route-6 held pin loads alone, and the slice's mean
 # register arrival read 172.9 ps at SS instead of 249.3 ps.
 if {$routed} {
-  source $::env(PROJECT_ROOT)/flow/common/via_resistance.tcl
+  source [file join [file dirname [info script]] via_resistance.tcl]
   set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
