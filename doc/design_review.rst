@@ -355,8 +355,9 @@ interface, the plan, both testbenches and the slice proof.
        ``held`` through at most 5 cells, and no clock-gate enable.
        ``make tx-ready-check-test`` refuses the drain without the flops, in
        which ``tx_ready`` reaches 8 clock-gate enables of the report queue
-       through up to 17 cells. Flat timing after the next route has not been
-       run.
+       through up to 17 cells. In flat timing of cre_slice-route-6 with
+       cre_top-route-10 every corner and mode passes, and none of the 30
+       worst setup paths at SS starts at a ``tx_ready`` port.
    * - T2
      - The slice's ``rst_n`` may be low for a single cycle. Inside the drain,
        ``tx_valid`` is not gated by ``rst_n``, and on the one reset edge
@@ -403,4 +404,7 @@ interface, the plan, both testbenches and the slice proof.
      - ``make proof-slice``, with the checker counting the beats of a frame
        in seven bits and holding both event flops clear while the drain is
        idle, gives PASS by k-induction after 2,360 s on a shared machine.
-       The proof before the change is stated to take 10 to 15 minutes.
+       That run was made on a drain whose event flops also gated
+       ``tx_valid`` with ``rst_n`` inside the set branch, where ``rst_n`` is
+       always 1. On the final drain text (d1cc3a5) ``make proof-slice``
+       passes by k-induction after 2,687 s.

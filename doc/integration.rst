@@ -14,13 +14,12 @@ collective-reduction engine*, and the structure behind it in
 *Collective-reduction engine: specification and plan*.
 
 The outline and pin figures here come from the slice's run
-cre_slice-route-5 and the top's run cre_top-route-8. Release run 1
+cre_slice-route-5 and the top's run cre_top-route-8. Release run 2
 rebuilt both levels with the same outline and pins (cre_slice-route-6 and
-cre_top-route-9), and the clock, power and IR figures come from it. Both
-levels pass the sign-off command on release run 1. The engine is not
-signed off as a whole, because the project's own checks across the
-hierarchy still fail on flat timing, clock skew and trunk layers (see Open
-items).
+cre_top-route-10), and the clock, power and IR figures come from it. Both
+levels pass the sign-off command on release run 2, and so do the project's
+own checks across the hierarchy, except the check of trunk clock layers
+(see Open items).
 
 Outline
 -------
@@ -79,7 +78,7 @@ rail    instance                x, um           y, um             ``core_clk``
 .. figure:: ../runs/cre_top-final.png
    :width: 100%
 
-   The routed top after the ECO stage (cre_top-route-9), rail 0 at the left.
+   The routed top after the ECO stage (cre_top-route-10), rail 0 at the left.
 
 Signal pins
 -----------
@@ -179,34 +178,36 @@ register or macro clock pin, from the pin, with the derates.
 =====================================  =======  =======  =======  ==================
 figure, ps                             SS       TT       FF       run
 =====================================  =======  =======  =======  ==================
-``core_clk`` insertion, latest sink    553.8    437.0    370.7    own check
-(a staging macro of slice 4)                                      ``make
+``core_clk`` insertion, latest sink    569.4    434.2    367.2    own check
+                                                                  ``make
                                                                   sta-clocks``,
-                                                                  release run 1
-``core_clk``, earliest sink (a top     389.8    305.6    258.3    same
+                                                                  release run 2
+``core_clk``, earliest sink (a top     472.6    364.6    303.2    same
 register)
-``core_clk``, latest top register      463.2    363.1    307.4    same
-``core_clk`` skew across the           164.1    131.4    112.3    same
+``core_clk``, latest top register      569.4    434.2    358.8    same
+``core_clk`` skew across the           96.8     69.7     64.1     same
 hierarchy
-``apb_clk`` insertion, latest and      99.6,    72.1,    57.4,    same
-earliest sink                          86.7     63.8     51.4
-``core_clk`` mean arrival at the       385.0    301.6    254.6    sign-off,
-top's registers (the port budgets'                                cre_top-route-9
+``apb_clk`` insertion, latest and      99.8,    72.1,    57.2,    same
+earliest sink                          86.3     63.4     50.7
+``core_clk`` mean arrival at the       463.9    358.1    297.9    sign-off,
+top's registers (the port budgets'                                cre_top-route-10
 reference)
-``apb_clk`` mean arrival at its        84.1     62.2     50.1     sign-off,
-registers                                                         cre_top-route-9
+``apb_clk`` mean arrival at its        84.0     62.1     49.9     sign-off,
+registers                                                         cre_top-route-10
 slice clock latency from its own pin   237.4                      sign-off,
 (mean arrival)                                                    cre_slice-route-6
 =====================================  =======  =======  =======  ==================
 
 The sign-off mean lies midway between the early and late arrival, so it
 reads lower than the own check's late figures. Sign-off's port skew of the
-top, the spread of the port registers about the mean, is 33.4 ps
-(cre_top-route-9). The limits across the hierarchy are 600 ps of insertion,
-100 ps of skew and 60 ps of clock transition. The insertion and every clock
-pin's transition (at most 58.0 ps at SS) are within them. The skew is over,
-because the slices arrive about 100 ps after the top's registers (see Open
-items).
+top, the spread of the port registers about the mean, is 33.0 ps
+(cre_top-route-10). The limits across the hierarchy are 600 ps of insertion,
+100 ps of skew and 60 ps of clock transition. The insertion, the skew and
+every clock pin's transition (at most 57.3 ps at SS) are within them. The
+latest sink at SS is the top's scan lock-up element ``scan_lockup_3``,
+23.9 ps after the next top register, and without it the skew at SS would be
+76.5 ps. The slices' registers and macros arrive 496.4 ps to 549.1 ps at
+SS, within the range of the top's registers.
 
 Port budgets
 ------------
@@ -217,8 +218,8 @@ the reference edge, and an output is valid at the pin no later than the
 period less its budget. The minimum of 0 on every port means that an input
 must not change before the reference edge and that an output never changes
 before it. The reference edge is the clock's mean arrival at the top's
-registers (``at_mean_arrival`` in the constraints), 385.0 ps after the
-``core_clk`` pin at SS on cre_top-route-9. Sign-off holds every register on
+registers (``at_mean_arrival`` in the constraints), 463.9 ps after the
+``core_clk`` pin at SS on cre_top-route-10. Sign-off holds every register on
 a port path within 5% of the period (62.5 ps) of that mean.
 
 .. list-table::
@@ -328,8 +329,8 @@ feed in the analysis                   three points on each M9 strap of the
 
 The points are written into ``signoff/cre_top.bumps.toml`` by
 ``make top-bumps`` from each floorplan, and the table gives the map of
-cre_top-route-8, which release run 1 wrote again unchanged for
-cre_top-route-9.
+cre_top-route-8, which release runs 1 and 2 wrote again unchanged for
+cre_top-route-9 and cre_top-route-10.
 
 IR drop
 ~~~~~~~
@@ -346,7 +347,7 @@ level        limit              measured            run
 ===========  =================  ==================  =========================
 slice        0.75% (5.3 mV)     VDD 0.52% (3.65     cre_slice-route-6
                                 mV), VSS 0.49%
-top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-9
+top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-10
                                 1.23% (8.6 mV)
 engine       2.5%               VDD 1.17%, VSS      sum of the two, an
                                 1.72%               upper bound
@@ -359,7 +360,7 @@ figures, 1.33% of the supply remains on VDD and 0.78% on VSS (9.3 mV and
 must fit in that margin, unless your chip's budget gives the engine the full
 2.5% from the bump points.
 
-The engine draws 522.8 mW in sign-off (cre_top-route-9), of which each slice
+The engine draws 522.9 mW in sign-off (cre_top-route-10), of which each slice
 takes 64.4 mW (cre_slice-route-6), about 92 mA at 0.7 V. Sign-off takes the
 staging macros' power from their Liberty views, 51.6 mW of each slice's
 64.4 mW, which is more than the 2 mW a macro that the specification
@@ -572,7 +573,7 @@ Open items
 ----------
 
 The items below are open against the specification's limits. Each figure
-comes from release run 1 (cre_slice-route-6 with cre_top-route-9, the own
+comes from release run 2 (cre_slice-route-6 with cre_top-route-10, the own
 checks of both together), unless the row names another run.
 
 .. list-table::
@@ -583,24 +584,9 @@ checks of both together), unless the row names another run.
      - figure
      - limit
      - run
-   * - clock skew across the hierarchy
-     - 164.1 ps at SS, 131.4 ps at TT, 112.3 ps at FF, top registers from
-       389.8 ps and slices up to 553.8 ps at SS
-     - 100 ps
-     - own check ``make sta-clocks``
-   * - flat setup, ``func``
-     - -36.1 ps at SS on 46 endpoints, worst at a clock-gate enable of the
-       segmenter (``u_segmenter/_1241__leaf_370/ENA``)
-     - 0
-     - own check ``make sta-flat``
-   * - flat hold
-     - -18.3 ps at FF on 234 endpoints, into the slices' receive buffers
-       (``g_rail[3].u_slice/u_rx_buffer``), in ``func`` and in ``shift``
-     - 0
-     - own check ``make sta-flat``
    * - clock trunk wire below M5
-     - slice 404.1 um on 70 nets, top 319.9 um on 114 nets, with 83.6 um and
-       187.7 um of pin access counted apart
+     - slice 404.1 um on 70 nets, top 304.8 um on 146 nets, with 83.6 um and
+       186.0 um of pin access counted apart
      - 0
      - own check ``make clock-layers``
    * - engine cells
@@ -613,10 +599,3 @@ checks of both together), unless the row names another run.
        proof-slice``, ``make -j3 proof-owner``).
      - 85% caught, 70% in control logic (met, 97% and 95%)
      - sign-off ``mutants``
-
-The three clock and timing items have one cause. The top's registers reach
-their clock about 100 ps before the slices' registers, because the top's
-tree stage no longer adds delay buffers to its rail roots. In the previous
-routed pass (cre_slice-route-4 with cre_top-route-7) the same structure gave
-flat setup +13.6 ps, hold +1.9 ps and 79.2 ps of skew.
-

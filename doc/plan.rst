@@ -264,7 +264,7 @@ and repeaters stand at most 80 um apart, so that no trunk net carries more
 than one piece of wire. Each slice's clock net also feeds a rail root
 buffer below the slice pin, which clocks the top's registers of that rail
 and of the central logic nearest to it. Delay buffers after the rail roots
-hold the top's latest register to the slices' latest register.
+centre the range of the top's register arrivals on the slices' range.
 
 Both levels clock their registers through leaf drivers. Each group of at
 most 16 registers within a 24 um box (width plus height) has a leaf driver
@@ -309,8 +309,16 @@ read 64.6 ps at SS, so a repeater splits every net from the pin buffer to
 the first level into pieces of at most 45 um. The trunk to the farthest slice
 pin is about 450 um, seven repeaters at 80 um and the root buffer, about
 300 ps. The top's registers sit behind a rail root, delay buffers, three
-levels and a leaf driver, and are held to the slices' latest register, so
-their spread adds to the slices' only where it exceeds theirs.
+levels and a leaf driver. Their range is centred on the slices' range, so
+the skew across the hierarchy is the wider of the two spreads, plus the
+error of the tree stage's estimate. The tree stage takes the slices' range
+from the record that the slice's timing views carry (the earliest and latest
+register and macro arrival, from the routed slice's extraction) and adds the
+estimated arrival at a slice pin. The top's share of the skew is not met.
+In cre_top-route-10 its registers spread 96.8 ps at SS (72.9 ps without the
+scan lock-up element ``scan_lockup_3``), against 34.2 ps in each slice, and
+the skew across the hierarchy, 96.8 ps, stays within its limit only because
+the two ranges are centred (own check ``make sta-clocks``).
 
 Long-life grade
 ---------------

@@ -29,3 +29,4 @@ cre_slice-route-5,850fa03,cre_slice,final,0.112,0.000,0.005,0,0,4836,36157,signo
 cre_top-route-8,850fa03,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of a partial run; slices of cre_slice-route-5; die 160.65 um with 4 bump rows; IR drop VSS 1.82% fails; drc not run
 cre_slice-route-6,5a6df81,cre_slice,final,0.108,0.000,0.006,0,0,4836,36160,signoff figures of release run 1; slice M7 straps at 5.4 um; 12 output ports buffered in the ECO; utilization 52.44%; IR 0.52%; SIGNOFF PASS
 cre_top-route-9,5a6df81,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of release run 1; IR VSS 1.23%; SIGNOFF PASS; flat setup -36.1 ps, hold -18.3 ps and skew 164.1 ps fail the own checks
+cre_top-route-10,d1cc3a5,cre_top,final,0.033,,0.004,0,0,7669,50543,signoff figures of release run 2; slices of cre_slice-route-6 (rebuilt identically) with views that read their extraction back; 4 delay buffers a rail; SIGNOFF PASS; flat setup +18.4 ps and hold +2.7 ps; skew 96.8 ps at SS; trunk wire below M5 304.8 um fails

@@ -10,25 +10,21 @@ tracker and the APB registers. Both levels are built for ASAP7 at 800 MHz with
 the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 60 ps clock transitions, clock trunks on M5 and up) applied by a build script.
 
-![Routed engine top, cre_top-route-9](runs/cre_top-final.png)
+![Routed engine top, cre_top-route-10](runs/cre_top-final.png)
 
 ## Status
 
-Release run 1 (`runs/release-1.rst`) rebuilt both levels from a clean clone
-of 5a6df81 with `make signoff`. Both levels pass sign-off on it:
+Release run 2 (`runs/release-2.rst`) rebuilt both levels from a clean clone
+of d1cc3a5 with `make signoff`. Both levels pass sign-off on it:
 `SIGNOFF PASS cre_slice` (cre_slice-route-6, 28 checks) and
-`SIGNOFF PASS cre_top` (cre_top-route-9, 29 checks). The engine is not
-released as 1.0, because three of the project's own checks across the
-hierarchy fail:
+`SIGNOFF PASS cre_top` (cre_top-route-10, 29 checks). Every own check across
+the hierarchy passes except one, trunk clock wire routed below M5 at both
+levels, which stays open in `signoff/pending` with the records of three
+attempts. The requirements count a clean clock-layer report among the exit
+criteria, so the engine is not tagged 1.0.
 
-- flat timing, setup -36.1 ps at SS and hold -18.3 ps at FF, and clock skew
-  164.1 ps at SS, because the top's registers now arrive about 100 ps before
-  the slices' (they were balanced in cre_top-route-7, whose flat checks
-  passed);
-- trunk clock wire below M5 at both levels.
-
-Each open item stands in `signoff/pending` with its figure. Every figure
-below is from release run 1 at 5a6df81 unless another run is named.
+Every figure below is from release run 2 at d1cc3a5 unless another run is
+named.
 
 ## Targets and results
 
@@ -38,27 +34,27 @@ below is from release run 1 at 5a6df81 unless another run is named.
 | accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, a9c07ec |
 | top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 | top bench `workload`, a9c07ec |
 | engine cells in synthesis | planned 215,000 | 282,543 (slices 8 x 30,762, top 36,447) | cre_engine-cells-1, 48d0d6f |
-| slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-6, 5a6df81 |
-| top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-9, 5a6df81 |
-| slice setup WNS, SS / hold WNS, FF | 0 / 0 | +107.6 ps / +5.8 ps | cre_slice-route-6, 5a6df81 |
-| top setup WNS, SS / hold WNS, FF | 0 / 0 | +46.1 ps / +0.8 ps | cre_top-route-9, 5a6df81 |
-| slice clock latency and skew at SS | 270 ps and 40 ps shares | 237.4 ps, 27.1 ps | cre_slice-route-6, 5a6df81 |
-| IR drop, slice / top | 0.75% / 1.75% | 0.52% / 1.23% | cre_slice-route-6, cre_top-route-9 |
-| slice utilization | 52% to 53% | 52.44% | cre_slice-route-6, 5a6df81 |
-| slice die area | at most 14,450 um2 | 13,939 um2 (111.024 by 125.55 um) | cre_slice-route-6, 5a6df81 |
-| top die area, outline | at most 158,000 um2, about 6:1 | 152,682 um2, 950.4 by 160.65 um, 5.9:1 | cre_top-route-9, 5a6df81 |
-| router and DRC markers | 0 | 0 at both levels | release run 1, 5a6df81 |
-| flat setup WNS, every corner and mode | 0 | -36.1 ps (SS func, 46 endpoints) | own check, release run 1 |
-| flat hold WNS, every corner and mode | 0 | -18.3 ps (FF, 234 endpoints) | own check, release run 1 |
-| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 553.8 / 437.0 / 370.7 ps | own check, release run 1 |
-| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 164.1 / 131.4 / 112.3 ps | own check, release run 1 |
-| clock pins over 60 ps, every corner and mode | 0 | 0 (worst 58.0 ps at SS) | own check, release run 1 |
-| trunk clock wire routed below M5 | 0 | slice 404.1 um, top 319.9 um (pin access 83.6 um and 187.7 um apart) | own check, release run 1 |
-| SLVT share | at most 28% | 14.9% of the engine | own check, release run 1 |
-| channels between slices | at most 12 um | 8.64 um | own check, release run 1 |
-| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, release run 1 |
-| control outputs unknown after reset | 0 | 0 at both levels | own check, release run 1 |
-| mutants caught, slice / top | 85% and 70% in control logic | 100% and 100% / 96.7% and 95% | sign-off `mutants`, a9c07ec |
+| slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-6, d1cc3a5 |
+| top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-10, d1cc3a5 |
+| slice setup WNS, SS / hold WNS, FF | 0 / 0 | +107.6 ps / +5.8 ps | cre_slice-route-6, d1cc3a5 |
+| top setup WNS, SS / hold WNS, FF | 0 / 0 | +32.7 ps / +3.7 ps | cre_top-route-10, d1cc3a5 |
+| slice clock latency and skew at SS | 270 ps and 40 ps shares | 237.4 ps, 27.1 ps | cre_slice-route-6, d1cc3a5 |
+| IR drop, slice / top | 0.75% / 1.75% | 0.52% / 1.23% | cre_slice-route-6, cre_top-route-10 |
+| slice utilization | 52% to 53% | 52.44% | cre_slice-route-6, d1cc3a5 |
+| slice die area | at most 14,450 um2 | 13,939 um2 (111.024 by 125.55 um) | cre_slice-route-6, d1cc3a5 |
+| top die area, outline | at most 158,000 um2, about 6:1 | 152,682 um2, 950.4 by 160.65 um, 5.9:1 | cre_top-route-10, d1cc3a5 |
+| router and DRC markers | 0 | 0 at both levels | release run 2, d1cc3a5 |
+| flat setup WNS, every corner and mode | 0 | +18.4 ps (SS func) | own check, release run 2 |
+| flat hold WNS, every corner and mode | 0 | +2.7 ps (FF) | own check, release run 2 |
+| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 569.4 / 434.2 / 367.2 ps | own check, release run 2 |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 96.8 / 69.7 / 64.1 ps | own check, release run 2 |
+| clock pins over 60 ps, every corner and mode | 0 | 0 (worst 57.3 ps at SS) | own check, release run 2 |
+| trunk clock wire routed below M5 | 0 | slice 404.1 um, top 304.8 um (pin access 83.6 um and 186.0 um apart), open | own check, release run 2 |
+| SLVT share | at most 28% | 14.9% of the engine | own check, release run 2 |
+| channels between slices | at most 12 um | 8.64 um | own check, release run 2 |
+| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, release run 2 |
+| control outputs unknown after reset | 0 | 0 at both levels | own check, release run 2 |
+| mutants caught, slice / top | 85% and 70% in control logic | 100% and 100% / 96.7% and 95% | sign-off `mutants`, release run 2 |
 
 The engine was planned at 215,000 cells, 25,000 for each slice and 15,000 for
 the top. With `COLLECTIVES` at its smallest accepted value of 8 it
