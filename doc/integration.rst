@@ -1,22 +1,22 @@
 Integrating the collective-reduction engine
 ===========================================
 
-The collective-reduction engine (``cre_top``) is a hardened block of 950.4 um
-by 160.65 um that sits between the eight rail MACs of the NIC on its north
-edge and the host fabric on its south edge. It holds eight rail slices
-(``cre_slice``, one hardened partition placed eight times) in one row, and a
-strip below them with the segmenter, the completion tracker and the APB
-registers. It runs ``core_clk`` at 800 MHz and ``apb_clk`` at 100 MHz on
-ASAP7, with the long-life grade applied to every cell view.
+The collective-reduction engine (``cre_top``) is a hardened block that sits
+between the eight rail MACs of the NIC on its north edge and the host fabric on
+its south edge. It holds eight rail slices (``cre_slice``, one hardened
+partition placed eight times) in one row, and below them a strip with the
+segmenter, the completion tracker and the APB registers. It runs ``core_clk``
+at 800 MHz and ``apb_clk`` at 100 MHz on ASAP7, with the long-life grade
+applied to every cell view.
 
 The behaviour at the ports is specified in *Interface of the
 collective-reduction engine*, and the structure behind it in
 *Collective-reduction engine: specification and plan*.
 
-The outline and pin figures here come from the slice's run
-cre_slice-route-5 and the top's run cre_top-route-8. Release run 2
-rebuilt both levels with the same outline and pins (cre_slice-route-6 and
-cre_top-route-10), and the clock, power and IR figures come from it. Both
+The outline and pin figures come from the slice's run cre_slice-route-5 and
+the top's run cre_top-route-8. Release run 2 rebuilt both levels with the
+same outline and pins (cre_slice-route-6 and cre_top-route-10), and the
+clock, power and IR figures come from that run. Both
 levels pass the sign-off command on release run 2, and so do the project's
 own checks across the hierarchy, except the check of trunk clock layers
 (see Open items).
@@ -27,8 +27,8 @@ Outline
 The slices are placed unrotated (R0) in rail order, rail 0 at the west, with
 8.64 um channels between them and 0.864 um at each end. A 29.97 um strip
 along the south edge holds the top's logic, and a 5.13 um strip along the
-north edge holds the rail port buffers. The figures of this section are read
-from the final databases of cre_slice-route-5 and cre_top-route-8.
+north edge holds the rail port buffers. The figures below are read from the
+final databases of cre_slice-route-5 and cre_top-route-8.
 
 .. code-block:: text
 
@@ -94,9 +94,9 @@ North edge
 
 Each rail's 460 pins lie directly above the matching pins of its slice, with
 only a port buffer and at most 7.1 um of wire between them. The table gives
-rail 0. For rail ``r``, add 119.664 um times ``r`` (rail 7 ends at
-948.396 um). The pins sit on a 0.24 um pitch, with a few steps of 0.192 um
-and 0.288 um where they meet the track grid.
+rail 0. For rail ``r``, add ``r`` times the slice pitch given under Outline
+(rail 7 ends at 948.396 um). The pins sit on a 0.24 um pitch, with a few steps
+of 0.192 um and 0.288 um where they meet the track grid.
 
 =============================  =====  =====  ============================
 port of rail 0                 dir    bits   x, um, west to east
@@ -157,8 +157,8 @@ port                           dir    bits   x, um, west to east
 Clocks
 ------
 
-``core_clk`` enters at x 474.972 um on the south edge, 0.228 um west of the
-die centre, and ``apb_clk`` at x 477.372 um. A root buffer beside the
+``core_clk`` enters on the south edge 0.228 um west of the die centre, and
+``apb_clk`` enters beside it (see South edge). A root buffer beside the
 ``core_clk`` pin drives a balanced binary trunk along the strip, 2.7 um below
 the slices, that reaches every slice clock pin through the same wire length
 and number of buffers. The top's own registers hang on rail roots beside each
@@ -201,13 +201,15 @@ slice clock latency from its own pin   237.4                      sign-off,
 The sign-off mean lies midway between the early and late arrival, so it
 reads lower than the own check's late figures. Sign-off's port skew of the
 top, the spread of the port registers about the mean, is 33.0 ps
-(cre_top-route-10). The limits across the hierarchy are 600 ps of insertion,
-100 ps of skew and 60 ps of clock transition. The insertion, the skew and
-every clock pin's transition (at most 57.3 ps at SS) are within them. The
-latest sink at SS is the top's scan lock-up element ``scan_lockup_3``,
-23.9 ps after the next top register, and without it the skew at SS would be
-76.5 ps. The slices' registers and macros arrive 496.4 ps to 549.1 ps at
-SS, within the range of the top's registers.
+(cre_top-route-10).
+
+The limits across the hierarchy are 600 ps of insertion, 100 ps of skew and 60
+ps of clock transition. The insertion, the skew and every clock pin's
+transition (at most 57.3 ps at SS) are within them. The latest sink at SS is
+the top's scan lock-up element ``scan_lockup_3``, 23.9 ps after the next top
+register. Without it the skew at SS would be 76.5 ps. The slices' registers and
+macros arrive 496.4 ps to 549.1 ps at SS, within the range of the top's
+registers.
 
 Port budgets
 ------------
@@ -218,8 +220,8 @@ the reference edge, and an output is valid at the pin no later than the
 period less its budget. The minimum of 0 on every port means that an input
 must not change before the reference edge and that an output never changes
 before it. The reference edge is the clock's mean arrival at the top's
-registers (``at_mean_arrival`` in the constraints), 463.9 ps after the
-``core_clk`` pin at SS on cre_top-route-10. Sign-off holds every register on
+registers (``at_mean_arrival`` in the constraints), which the table under
+Clocks gives for each corner. Sign-off holds every register on
 a port path within 5% of the period (62.5 ps) of that mean.
 
 .. list-table::
@@ -280,10 +282,10 @@ the scan data at 10 ns.
 Power
 -----
 
-The engine's supply pins are its M9 straps. The top's mesh is 2.0 um straps
-on M8 and M9 at a 5.4 um pitch for each supply, which fills about three
-quarters of both layers. M8 joins each slice's M7 straps, and the slice
-carries the supply down to its M1 and M2 rails through M5 and M6 straps.
+The engine's supply pins are its M9 straps. The top's mesh has straps of one
+width and pitch on M8 and M9 (the M9 straps are in the table), and it fills
+about three quarters of both layers. M8 joins each slice's M7 straps, and the
+slice carries the supply down to its M1 and M2 rails through M5 and M6 straps.
 
 =======  ======  =====  ========  ===========  ====================  ======
 level    net     layer  width,    pitch, um    extent                count
@@ -335,12 +337,11 @@ cre_top-route-9 and cre_top-route-10.
 IR drop
 ~~~~~~~
 
-The specification's static limit of 2.5% of the supply is shared out
-between the levels because their drops add. The slice has 0.75% and the top
-1.75%, which is 5.3 mV and 12.3 mV at the typical supply of 0.7 V. The
-specification takes each staging macro at 2 mW. The top's analysis feeds each slice's
-current into the centre of its M7 supply pins, so the top's figure ends at
-the slice pins and the slice's figure starts there.
+The specification's static limit of 2.5% of the supply is shared out between
+the levels because their drops add. The table gives each level's share, in
+millivolts at the typical supply of 0.7 V. The top's analysis feeds each
+slice's current into the centre of its M7 supply pins, so the top's figure ends
+at the slice pins and the slice's figure starts there.
 
 ===========  =================  ==================  =========================
 level        limit              measured            run
@@ -353,18 +354,17 @@ engine       2.5%               VDD 1.17%, VSS      sum of the two, an
                                 1.72%               upper bound
 ===========  =================  ==================  =========================
 
-The shares of the two levels take the whole 2.5%, so no share is left for
+The shares of the two levels take the whole limit, so no share is left for
 your package, bumps and grid above the bump points. Against the measured
 figures, 1.33% of the supply remains on VDD and 0.78% on VSS (9.3 mV and
-5.5 mV). The drop of your package, bumps and grid above the bump points
-must fit in that margin, unless your chip's budget gives the engine the full
-2.5% from the bump points.
+5.5 mV). The drop above the bump points must fit in that margin, unless your
+chip's budget gives the engine the whole limit from the bump points.
 
 The engine draws 522.9 mW in sign-off (cre_top-route-10), of which each slice
 takes 64.4 mW (cre_slice-route-6), about 92 mA at 0.7 V. Sign-off takes the
-staging macros' power from their Liberty views, 51.6 mW of each slice's
-64.4 mW, which is more than the 2 mW a macro that the specification
-states, so the drop is judged at a higher current than required.
+staging macros' power from their Liberty views, which gives them 51.6 mW of
+each slice's power. The specification takes each staging macro at 2 mW, so
+the drop is judged at a higher current than required.
 
 Resets
 ------
@@ -404,6 +404,7 @@ write that had already crossed to the core takes effect once, and any other
 access does not. The APB port is in reset from the fall of ``apb_rst_n``
 until the second rising ``apb_clk`` edge after its rise, with ``apb_pready``
 and ``apb_pslverr`` at 0.
+
 The cycle-exact rules are in *Interface of the collective-reduction engine*,
 section Resets.
 
@@ -419,7 +420,7 @@ with ``scan_en`` at 1.
 The top has eight chains from ``scan_in[c]`` to ``scan_out[c]``. Each chain
 enters its first slice beside the scan pins and runs through one chain of
 four slices, then through a share of the top's own flops back to its
-``scan_out``. Chain 3 holds the 80 flops of the ``apb_clk`` domain between
+``scan_out``. Chain 3 holds the flops of the ``apb_clk`` domain between
 two lockup latches, so every ``scan_out`` is driven from ``core_clk``. The
 six flops of the three reset synchronizers are on no chain.
 
@@ -454,20 +455,20 @@ six flops of the three reset synchronizers are on no chain.
      - 1,249 ``core_clk`` flops
      - 5,701
 
-Each slice has four chains of 1,114, 1,114, 1,114 and 1,113 flops, all on
-``core_clk``. The engine holds 45,608 scan flops in all. Each ``SDFH`` flop
-inverts from its scan input to its output, so a chain of odd length delivers
-the shifted pattern inverted. Every top chain is odd (5,701 flops) and
-inverts.
+Each slice has four chains, all on ``core_clk``, with the lengths in the
+table. The engine holds 45,608 scan flops in all. Each ``SDFH`` flop inverts
+from its scan input to its output, so a chain of odd length delivers the
+shifted pattern inverted. Every top chain has an odd length and inverts.
 
-The chains were stitched by location before the clock tree, the top's at
-the placement of cre_top-route-4, which cre_top-route-6 continues, and the
-slice's in cre_slice-route-3. A shift simulation passed on every chain of
-both runs (``make scan-flush-slice``, 4 of 4, and ``make scan-flush-top``,
-8 of 8). The chains will be reordered by clock leaf after the tree in a later
-pass, so the order will change while the lengths above stay. Take the order
-from the chain order files delivered with the hand-off views, one for each
-level, which list every element in shift order from ``scan_in``.
+Take the chain order from the chain order files delivered with the hand-off
+views, one for each level, which list every element in shift order from
+``scan_in``. The chains were stitched by location before the clock tree, the
+top's at the placement of cre_top-route-4, which cre_top-route-6 continues,
+and the slice's in cre_slice-route-3. A shift simulation passed on every
+chain of both runs (``make scan-flush-slice``, 4 of 4, and
+``make scan-flush-top``, 8 of 8). The chains will be reordered by clock leaf
+after the tree in a later pass, so the order will change while the lengths
+above stay.
 
 Long-life grade
 ---------------
@@ -489,8 +490,8 @@ example ``$FLOW_HOME/platforms/asap7``):
 
 The settings (``--settings``, ``flow/grade.toml`` for the engine) give the
 OCV that the constraints set (5%), the grade's late cell factor (1.04) and
-early factor (1.0), the transition limits (100 ps on data and 60 ps on
-clocks), the libraries and the clock trunk layers of each level. It writes
+early factor (1.0), the transition limits given under Port budgets, the
+libraries and the clock trunk layers of each level. It writes
 these files under ``--out``:
 
 ==========================  ===================================================
@@ -503,8 +504,8 @@ file                        content
 ``derate.sdc``              ``set_timing_derate -late -cell_delay 1.09`` on
                             every cell (5% OCV and the 4% grade) and 1.14 on
                             the typical-only staging macro
-``clock_layers.tcl``        the trunk layers of each level (M5 and M6 in the
-                            slice, M5 to M7 at the top)
+``clock_layers.tcl``        the trunk layers of each level, as given under
+                            Clocks
 ``grade.json``              the derates, limits, layers and the pin limits
                             changed in each library
 ==========================  ===================================================
@@ -530,8 +531,8 @@ settings pass. CI runs it as the first step of ``make flow-ci``.
 Abstract and routing layers
 ---------------------------
 
-The slice's abstract (``cre_slice.lef``, from cre_slice-route-5) is a block
-of 111.024 um by 125.55 um. It blocks M1 to M7 and the threshold-voltage
+The slice's abstract (``cre_slice.lef``, from cre_slice-route-5) covers the
+slice die given under Outline. It blocks M1 to M7 and the threshold-voltage
 layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over x 0.432 um to 110.704 um
 and the full height. Its signal pins are on M5 at the north and south edges
 and its supply pins are the M7 straps given under Power.
@@ -545,8 +546,8 @@ level          signal layers       supply layers       blocked in the abstract
                                    M8, M9 (pins)       ``make handoff``
 =============  ==================  ==================  ==========================
 
-The top's signals use M1 to M7 (13.1 um of wire on M7 in cre_top-route-6)
-and its mesh fills about three quarters of M8 and M9. Plan no routing of
+The top's signals use M1 to M7 (13.1 um of wire on M7 in cre_top-route-6),
+and its mesh takes M8 and M9 (see Power). Plan no routing of
 your chip over the engine.
 
 Hand-off views

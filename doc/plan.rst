@@ -4,16 +4,14 @@ Collective-reduction engine: specification and plan
 The collective-reduction engine sums the chunks of an all-reduce collective
 as they arrive on the eight 100 Gb/s rails of the NIC. Each rail has its own
 rail slice (``cre_slice``), a hardened partition placed eight times. The
-engine top (``cre_top``) holds the eight slices in one row, the segmenter
-that splits reduce buffers into chunks, the completion tracker, the APB
-register block and the pipeline stages that join them along the strip. Both
-levels are built for ASAP7 at 800 MHz with the long-life grade applied by the
-build.
+engine top (``cre_top``) holds the eight slices in one row, together with
+the segmenter that splits reduce buffers into chunks, the completion
+tracker, the APB register block and the pipeline stages that join them along
+the strip. Both levels are built for ASAP7, with the long-life grade applied
+by the build.
 
-What you see at the ports and registers is specified in the interface
-document, *Interface of the collective-reduction engine*. This document gives
-the structure behind it, the floorplan, the clock and power plans, and the
-sizes and margins they rest on.
+The ports and registers are specified in *Interface of the
+collective-reduction engine*.
 
 Data flow
 ---------
@@ -53,59 +51,6 @@ collectives in flight             ``COLLECTIVES``, set from the first
                                   synthesis within 8 to 24
 ================================  ============================================
 
-Cell count
-~~~~~~~~~~
-
-The engine was planned at 215,000 cells, 25,000 for each slice and 15,000
-for the top. With ``COLLECTIVES`` at its smallest accepted value of 8, the
-RTL of commit 48d0d6f synthesizes to 282,543 standard cells, 31% over the
-plan, beside the 64 staging macros (run cre_engine-cells-1). The slices
-carry 246,096 of them. The count includes ties but not the macros, nor the
-slices' black boxes in the top's netlist. No function was added or left out
-to move the count.
-
-=========  ======  ==============  ==========================
-level      copies  planned         synthesis, commit 48d0d6f
-=========  ======  ==============  ==========================
-slice      8       8 x 25,000      8 x 30,762 = 246,096
-top        1       15,000          36,447
-engine             215,000         282,543
-=========  ======  ==============  ==========================
-
-``make cells`` lists the cells of each level by module:
-
-====================================  ======  ======  ======================
-unit (module)                         level   copies  cells, all copies
-====================================  ======  ======  ======================
-adder lanes (``cre_fp_add``)          slice   8       10,164
-accumulate pipeline                   slice   1       5,558
-slot table                            slice   1       3,134
-report queue                          slice   1       2,832
-drain                                 slice   1       2,720
-ingress                               slice   1       1,961
-staging banks, without the macros     slice   1       1,944
-skid buffers (receive, descriptors)   slice   2       1,383
-descriptor path                       slice   1       708
-CRC-8                                 slice   2       340
-slice's own cells                     slice   1       18
-tracker rail shares                   top     8       19,085
-rail queues                           top     8       6,584
-strip skid buffers                    top     16      5,552
-tracker centre                        top     1       1,815
-register bank                         top     1       897
-segmenter                             top     1       801
-report pipeline stages                top     16      752
-top's own cells                       top     1       711
-APB port                              top     1       223
-reset and signal synchronizers        top     5       27
-====================================  ======  ======  ======================
-
-The final layouts hold 39,472 cells in each slice (cre_slice-route-3) and
-53,693 in the top (cre_top-route-6), or 369,469 in the engine, 30.8% more
-than synthesis. Hold cells, timing and slew repair, the clock trees, port
-buffers and ties make up the difference. Taps, end caps, fill and decap are
-not counted in these figures.
-
 Rail slice
 ----------
 
@@ -115,24 +60,22 @@ Accumulate pipeline
 ==========  ==================================================================
 stage       work
 ==========  ==================================================================
-S0          two-entry input skid buffer; ``rx_ready`` is registered
+S0          two-entry input skid buffer, with ``rx_ready`` registered
 S1          flow context, header check, slot lookup or allocation, framing,
             same-line hazard check
 S2          staging read issued on the bank read port
-S3          macro read; data registered after the bank select
+S3          macro read, with data registered after the bank select
 S4          line compare against in-flight writes, operand select, written
             mask update
 S5, S6      eight FP16/BF16 adders, round to nearest even, two stages
-S7          write register; the macro is written at the end of S7
+S7          write register, with the macro written at the end of S7
 ==========  ==================================================================
 
-A beat taken by ``rx`` on one edge has its sum written eight edges later.
-
 The staging read address is sampled on the edge that ends S2. A write made on
-that same edge, or later, is not seen by the read, and the macro's output is
-undefined for a read and a write of one word on one edge. S4 therefore
-compares the beat's slot and line against every sum whose write lands on or
-after its read edge: the beat in S7 and the two beats written on the last two
+that same edge or later is not seen by the read, and the macro's output is
+undefined for a read and a write of one word on one edge. S4 therefore compares
+the beat's slot and line against every sum whose write lands on or after its
+read edge. These are the beat in S7 and the two beats written on the last two
 edges (write history W1 and W2). The newest match wins over the written mask
 and the macro data. A beat whose same-line predecessor is one or two cycles
 ahead cannot get its operand in time, so S1 holds it until the distance is
@@ -246,47 +189,46 @@ clock          ``func``         ``shift``        domain
 ``apb_clk``    10 ns            10 ns            APB protocol logic
 =============  ===============  ===============  =============================
 
-The two clocks are asynchronous. Uncertainty is 40 ps for setup and 8 ps for
-hold in every mode. ``shift`` holds ``scan_en`` at 1 and shifts at 100 MHz.
-Scan uses multiplexed scan flops and the kit's integrated clock gate, with its
-test enable tied to ``scan_en``.
+The two clocks are asynchronous. ``shift`` holds ``scan_en`` at 1 and shifts
+at 100 MHz. Scan uses multiplexed scan flops and the kit's integrated clock
+gate, whose test enable is tied to ``scan_en``.
 
 Clock tree
 ~~~~~~~~~~
 
 The ``core_clk`` root is at the centre of the top's south edge. A root
-buffer beside the pin feeds the slice trunk, a binary tree along the strip
-2.7 um below the slices that branches at two, one and one half slice
-pitches from the root, so that every slice clock pin lies the same wire
+buffer beside the pin feeds the slice trunk. The trunk is a binary tree along
+the strip, 2.7 um below the slices, that branches at two, one and one half
+slice pitches from the root, so that every slice clock pin lies the same wire
 length and the same number of ``BUFx16f`` repeaters from the root. Each
-direction out of a branch point starts with a repeater of its own there,
-and repeaters stand at most 80 um apart, so that no trunk net carries more
-than one piece of wire. Each slice's clock net also feeds a rail root
+direction out of a branch point starts with its own repeater there, and
+repeaters stand at most 80 um apart, so that no trunk net carries more than
+one piece of wire. Each slice's clock net also feeds a rail root
 buffer below the slice pin, which clocks the top's registers of that rail
 and of the central logic nearest to it. Delay buffers after the rail roots
 centre the range of the top's register arrivals on the slices' range.
 
 Both levels clock their registers through leaf drivers. Each group of at
 most 16 registers within a 24 um box (width plus height) has a leaf driver
-beside it: a copy of its clock gate (``ICGx5``, LVT) for a gated group, or a
-``BUFx6f``, which matches the gate's delay, for a free one. Each staging
-macro's two clock pins (25 fF each) have a ``BUFx24`` of their own. Equal
+beside it. A gated group is driven by a copy of its clock gate (``ICGx5``,
+LVT), and a free group by a ``BUFx6f``, which matches the gate's delay. Each
+staging macro's two clock pins (25 fF each) have their own ``BUFx24``. Equal
 levels of ``BUFx16f`` join the leaf drivers to the slice's root buffer and
-to each rail root: each level quarters the drivers below it by position,
-and the last level drives at most 12 of them. Every register is reached
+to each rail root. Each level quarters the drivers below it by position, and
+the last level drives at most 12 of them. Every register is reached
 through the same number and kind of cells, so the branches are matched by
 structure, not by delay chains. Trunks run on M5 to M7 at the top and on M5
 and M6 in the slice, and only leaf nets run below M5. Clock buffers, gates
 and flops are LVT.
 
 Pin access is the wire of a trunk net below M5 that connects the net to
-one of its cell pins: a connected piece of wire and vias below M5 that meets
-exactly one pin of the net and stays within 0.5 um of it. Any other trunk
+one of its cell pins. It is a connected piece of wire and vias below M5 that
+meets exactly one pin of the net and stays within 0.5 um of it. Any other trunk
 wire below M5 counts as trunk wire on a low layer.
 
-The limits hold across the hierarchy at SS with the grade. They are shared
-out as below. The slice's share is its clock pin to its latest register,
-and the top's share its clock port to the slice pins.
+The limits below hold across the hierarchy at SS with the grade. The slice's
+share runs from its clock pin to its latest register, and the top's share
+from its clock port to the slice pins.
 
 =============================  ==========  ===================================
 budget                         limit       split
@@ -301,24 +243,28 @@ clock transition               60 ps       at every pin of the tree, every
                                            corner and mode
 =============================  ==========  ===================================
 
-The shares follow from the structures. In the slice a ``BUFx24`` at the pin,
-a ``BUFx16f`` repeater, four levels of ``BUFx16f`` and a leaf driver take
-about 35 ps each at SS with their wire, about 230 ps to 270 ps. The pin lies
-about 90 um from the first level at the slice's centre, and that net alone
-read 64.6 ps at SS, so a repeater splits every net from the pin buffer to
-the first level into pieces of at most 45 um. The trunk to the farthest slice
-pin is about 450 um, seven repeaters at 80 um and the root buffer, about
-300 ps. The top's registers sit behind a rail root, delay buffers, three
-levels and a leaf driver. Their range is centred on the slices' range, so
-the skew across the hierarchy is the wider of the two spreads, plus the
-error of the tree stage's estimate. The tree stage takes the slices' range
-from the record that the slice's timing views carry (the earliest and latest
-register and macro arrival, from the routed slice's extraction) and adds the
-estimated arrival at a slice pin. The top's share of the skew is not met.
-In cre_top-route-10 its registers spread 96.8 ps at SS (72.9 ps without the
-scan lock-up element ``scan_lockup_3``), against 34.2 ps in each slice, and
-the skew across the hierarchy, 96.8 ps, stays within its limit only because
-the two ranges are centred (own check ``make sta-clocks``).
+The shares follow from the structures. In the slice, a ``BUFx24`` at the
+pin, a ``BUFx16f`` repeater, four levels of ``BUFx16f`` and a leaf driver
+take about 35 ps each at SS with their wire, about 230 ps to 270 ps in all.
+The pin lies about 90 um from the first level at the slice's centre, and
+that net alone read 64.6 ps at SS, so a repeater splits every net from the
+pin buffer to the first level into pieces of at most 45 um. The trunk to the
+farthest slice pin is about 450 um, with seven repeaters at 80 um and the
+root buffer, about 300 ps.
+
+The top's registers sit behind a rail root, delay buffers, three levels and
+a leaf driver. Their range is centred on the slices' range, so the skew
+across the hierarchy is the wider of the two spreads plus the error of the
+tree stage's estimate. The tree stage takes the slices' range from the
+record that the slice's timing views carry (the earliest and latest register
+and macro arrival, from the routed slice's extraction) and adds the
+estimated arrival at a slice pin.
+
+The top's share of the skew is not met. In cre_top-route-10 the top's
+registers spread 96.8 ps at SS (72.9 ps without the scan lock-up element
+``scan_lockup_3``), against 34.2 ps in each slice. The skew across the
+hierarchy is the same 96.8 ps and stays within its limit only because the
+two ranges are centred (own check ``make sta-clocks``).
 
 Long-life grade
 ---------------
@@ -326,9 +272,10 @@ Long-life grade
 The grade covers ten years at full duty. A build-time script reads the
 installed kit and writes the graded views that the flow and sign-off read. It
 adds a 4% late derate to every cell delay, data and clock, on top of the 5%
-on-chip variation that the constraints set, sets the maximum transition to
-100 ps on data and 60 ps on clocks, and names the clock trunk layers. It may
-only tighten a kit value, and it refuses an input that would loosen one.
+on-chip variation that the constraints set. It sets the maximum transition
+to 100 ps on data and 60 ps on clocks, and it names the clock trunk layers.
+The script may only tighten a kit value and refuses any input that would
+loosen one.
 
 Timing targets
 --------------
@@ -338,7 +285,7 @@ target                                 value
 =====================================  =======================================
 setup                                  SS, 0.63 V, 100 C, with the derate
 hold                                   SS and FF
-uncertainty                            40 ps setup, 8 ps hold
+uncertainty                            40 ps setup, 8 ps hold, every mode
 port budgets at the top, ``func``      ``rail*`` 500 ps, ``desc_*`` and
                                        ``cpl_*`` 680 ps, ``apb_*`` 4.5 ns,
                                        counted from the mean clock arrival
@@ -348,6 +295,57 @@ cells                                  SLVT at most 28%, LVT unrestricted
 
 Floorplan
 ---------
+
+Cell count
+~~~~~~~~~~
+
+With ``COLLECTIVES`` at its smallest accepted value of 8, the RTL of commit
+48d0d6f synthesizes to 31% more standard cells than planned, beside the 64
+staging macros (run cre_engine-cells-1). The count includes ties but not the
+macros, nor the slices' black boxes in the top's netlist. No function was
+added or left out to move the count.
+
+=========  ======  ==============  ==========================
+level      copies  planned         synthesis, commit 48d0d6f
+=========  ======  ==============  ==========================
+slice      8       8 x 25,000      8 x 30,762 = 246,096
+top        1       15,000          36,447
+engine             215,000         282,543
+=========  ======  ==============  ==========================
+
+``make cells`` lists the cells of each level by module:
+
+====================================  ======  ======  ======================
+unit (module)                         level   copies  cells, all copies
+====================================  ======  ======  ======================
+adder lanes (``cre_fp_add``)          slice   8       10,164
+accumulate pipeline                   slice   1       5,558
+slot table                            slice   1       3,134
+report queue                          slice   1       2,832
+drain                                 slice   1       2,720
+ingress                               slice   1       1,961
+staging banks, without the macros     slice   1       1,944
+skid buffers (receive, descriptors)   slice   2       1,383
+descriptor path                       slice   1       708
+CRC-8                                 slice   2       340
+slice's own cells                     slice   1       18
+tracker rail shares                   top     8       19,085
+rail queues                           top     8       6,584
+strip skid buffers                    top     16      5,552
+tracker centre                        top     1       1,815
+register bank                         top     1       897
+segmenter                             top     1       801
+report pipeline stages                top     16      752
+top's own cells                       top     1       711
+APB port                              top     1       223
+reset and signal synchronizers        top     5       27
+====================================  ======  ======  ======================
+
+The final layouts hold 39,472 cells in each slice (cre_slice-route-3) and
+53,693 in the top (cre_top-route-6), or 369,469 in the engine, 30.8% more
+than synthesis. Hold cells, timing and slew repair, the clock trees, port
+buffers and ties make up the difference. Taps, end caps, fill and decap are
+not counted in these figures.
 
 Slice
 ~~~~~
@@ -359,17 +357,16 @@ utilization target this gives about 10,500 um2, or about 93 um by 112 um. The
 placed cell area with taps, hold buffers, the clock tree and repair included,
 not from the synthesis count.
 
-The first synthesis gave 30,500 cells and 3,830 um2 of standard cells, 16%
-over the estimate, and the RTL of 48d0d6f gives 30,762 cells and 3,876 um2
-(see Cell count). With 12% more for scan and 20% for the tree, hold buffers
-and repair, the final slice holds about 5,130 um2 of cells beside the
-2,250 um2 of macros, which at 53% needs about 13,840 um2. The bank row sets
-the core width at 110.16 um (four banks of 22.7 um, each in its own quarter),
-so the core was first 125.82 um high. Sign-off counts cells, taps and
-macros against the core, and read 54.26% on that core and 53.40% on one of
-453 rows. The core is now 461 rows (124.47 um) high, and the die 111.024 um
-by 125.55 um. The placed slice reads 48% before the tree, hold repair and
-scan.
+The first synthesis gave 30,500 cells and 3,830 um2 of standard cells, 16% over
+the estimate, and the RTL of 48d0d6f gives 3,876 um2 (its cells are listed
+under Cell count). With 12% more for scan and 20% for the tree, hold buffers
+and repair, the final slice holds about 5,130 um2 of cells beside the 2,250 um2
+of macros, which at 53% needs about 13,840 um2. The bank row sets the core
+width at 110.16 um (four banks of 22.7 um, each in its own quarter), so the
+core was first 125.82 um high. Sign-off counts cells, taps and macros against
+the core, and read 54.26% on that core and 53.40% on one of 453 rows. The core
+is now 461 rows (124.47 um) high, and the die 111.024 um by 125.55 um. The
+placed slice reads 48% before the tree, hold repair and scan.
 
 The four banks lie along the south edge as facing pairs. The two macros of a
 bank are mirrored so that their pin edges face a shared channel, which
@@ -392,19 +389,21 @@ pins                            edge                    place
 Top
 ~~~
 
-Eight slices with seven channels of 12 um, a 20 um south strip and a 5 um
-north strip give a top of about 832 um by 139 um, about 6:1, with the first
-estimate of the slice. With the slice's own outline the die is 950.4 um by
-160.65 um (5.9:1), with channels of 8.64 um and a south strip of 29.97 um;
-a 20 um strip did not route once scan, the tree and hold buffers were in
-(cre_top-route-1). The strip's fences hold each rail's logic below its slice
-in global placement and are dropped after it. The core starts and ends two rows inside the die, so that the first
-and last supply rails lie wholly inside it. The slices sit in
-one row, rail 0 at the west. Each rail's ports sit on the north edge directly
-above the matching slice pins, with only a port buffer between. The
+With the first estimate of the slice, eight slices with seven channels of
+12 um, a 20 um south strip and a 5 um north strip give a top of about 832 um
+by 139 um, about 6:1. With the slice's own outline the die is 950.4 um by
+160.65 um (5.9:1), with channels of 8.64 um and a south strip of 29.97 um.
+A 20 um strip did not route once scan, the tree and hold buffers were in
+(cre_top-route-1).
+
+The slices sit in one row, rail 0 at the west. The core starts and ends two
+rows inside the die, so that the first and last supply rails lie wholly inside
+it. The strip's fences hold each rail's logic below its slice in global
+placement and are dropped after it. Each rail's ports sit on the north edge
+directly above the matching slice pins, with only a port buffer between. The
 segmenter, the central part of the tracker and the APB block sit in the south
-strip below slices 3 and 4, beside the host ports, and each rail's share of
-the tracker sits in the strip below its slice.
+strip below slices 3 and 4, beside the host ports, and each rail's share of the
+tracker sits in the strip below its slice.
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
@@ -415,7 +414,7 @@ The slice's budgets follow from the top's. A rail port of the slice faces
 the top's port through one port buffer and under 10 um of wire. The top gives
 the rail 500 ps outside, and the buffer (about 30 ps at SS with the grade)
 and its wire bring that to 550 ps at the slice pin. The south-edge ports are
-driven by, or captured in, the top's strip registers below the slice: their
+driven by, or captured in, the top's strip registers below the slice. Their
 clock-to-output (about 60 ps), two repeaters and up to 60 um of wire come to
 about 150 ps, which is rounded up to 250 ps. In ``shift`` every slice port
 has 5 ns.
@@ -459,10 +458,11 @@ Scan
 Each slice has four chains and the top eight. Top chain ``c`` (0 to 3) runs
 through chain ``c`` of slices 3 down to 0, and chain ``c + 4`` through slices
 4 up to 7, then through its share of the top's own flops back to the ports.
-Each chain thus enters its first slice beside the scan ports in the middle of
-the south edge; entering at slice 0 took a 470 um wire from ``scan_in`` to
-slice 0, 80 ps short of the functional clock's setup. The APB-domain flops sit on
-their own segment of chain 3 behind a lockup latch on ``core_clk``, and the
-chain returns to ``core_clk`` through a second lockup latch on ``apb_clk`` for
-its last eight flops, so every ``scan_out`` port is driven from ``core_clk``.
-No chain ends on a synchronizer's first stage.
+Each chain thus enters its first slice beside the scan ports in the middle
+of the south edge. A chain entering at slice 0 took a 470 um wire from
+``scan_in`` to slice 0 and fell 80 ps short of the functional clock's setup.
+
+The APB-domain flops sit on their own segment of chain 3 behind a lockup
+latch on ``core_clk``. The chain returns to ``core_clk`` through a second
+lockup latch on ``apb_clk`` for its last eight flops, so every ``scan_out``
+port is driven from ``core_clk``. No chain ends on a synchronizer's first stage.
