@@ -590,6 +590,13 @@ checks of both together), unless the row names another run.
        186.0 um of pin access counted apart
      - 0
      - own check ``make clock-layers``
+   * - input hold under the hand-off constraints, read flat
+     - -11.5 ps at FF on 80 endpoints, the worst from ``rail4_rx_data[26]``
+       into ``g_rail[4].u_slice/u_rx_buffer``. The own flat check, which
+       counts the port budgets from the mean over every register of the
+       engine, passes the same endpoint by 3.2 ps.
+     - 0
+     - ``make handoff-check``
    * - engine cells
      - 282,543 in synthesis (eight slices of 30,762 and a top of 36,447)
      - planned 215,000

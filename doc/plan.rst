@@ -264,7 +264,10 @@ The top's share of the skew is not met. In cre_top-route-10 the top's
 registers spread 96.8 ps at SS (72.9 ps without the scan lock-up element
 ``scan_lockup_3``), against 34.2 ps in each slice. The skew across the
 hierarchy is the same 96.8 ps and stays within its limit only because the
-two ranges are centred (own check ``make sta-clocks``).
+two ranges are centred (own check ``make sta-clocks``). The share between
+the slice pins is not met either. The slices' latest sinks lie 18.6 ps apart
+(530.5 ps in slice 7 to 549.1 ps in slice 4), because the routed trunk
+reaches the middle slices later than the outer ones.
 
 Long-life grade
 ---------------

@@ -83,6 +83,36 @@ Hand-off
 --------
 
 ``make handoff`` was run on the release build afterwards, from the checkout
-at 36df927. That commit lets the view script find its via resistance file
-when the hand-off runs it with its own constraints folder, where the first
-attempt at d1cc3a5 stopped. The views it writes are unchanged.
+at 36df927, in 20 minutes. That commit lets the view script find its via
+resistance file when the hand-off runs it with its own constraints folder,
+where the first attempt at d1cc3a5 stopped. The views it writes are the same
+as the release's.
+
+It wrote 32 files with their manifest, and read both GDS back in KLayout.
+The top's GDS holds the slice merged, and its eight ``cre_slice`` instances
+have the same shapes as the slice's own GDS. The integrator's timing check
+passed in 590 s. Each level timed from its hand-off views matches the
+project's constraints within 0.001 ps, and the flat check's worst paths,
+timed again from the hand-off views, match within 0.1 ps once the port
+budgets' reference is allowed for:
+
+.. code-block:: text
+
+   corner mode   check       flat  hand-off  same path  port shift  off by  path
+   SS     func   setup       18.4      31.6       31.6        13.2    0.00  desc_valid to u_segmenter/_1241__leaf_370/ENA
+   FF     func   hold         2.7     -11.5        2.7         0.0    0.03  g_rail[6].u_queue/slot_data[153]$_DFFE_PP_ to g_rail[5].u_queue/slot_data[188]$_DFFE_PP_/SI
+
+Read flat with the hand-off constraints, the engine misses hold at FF by
+11.5 ps on 80 endpoints, the worst from ``rail4_rx_data[26]`` into
+``g_rail[4].u_slice/u_rx_buffer/out_data[26]``. The flat check passes the
+same endpoint by 3.2 ps. The difference is the port budgets' reference. The
+hand-off constraints, like the top's sign-off, count it from the mean
+arrival at the top's own registers, and the flat check from the mean over
+every register of the engine, which lies later. The top's sign-off passes
+these paths (hold +3.7 ps) because it times them through the slice's
+Liberty view, whose clock latency is written with an ideal edge at the
+slice's clock pin. In the engine that pin sees the trunk's slew. The
+endpoint's clock arrives 182.2 ps after the output of the last trunk buffer
+at FF (169.7 ps to 351.9 ps), while the slice's FF view gives at most
+170.8 ps from its pin to any sink. This is open in ``signoff/pending``
+(``handoff_port_hold``).

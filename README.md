@@ -21,7 +21,11 @@ of d1cc3a5 with `make signoff`. Both levels pass sign-off on it:
 the hierarchy passes except one, trunk clock wire routed below M5 at both
 levels, which stays open in `signoff/pending` with the records of three
 attempts. The requirements count a clean clock-layer report among the exit
-criteria, so the engine is not tagged 1.0.
+criteria, so the engine is not tagged 1.0. `make handoff` on the release
+build writes every hand-off view and its check passes, but read flat with
+the hand-off constraints the engine misses hold at FF by 11.5 ps on 80
+endpoints, which the own flat check, counting the port budgets from another
+reference, passes (`signoff/pending`, `handoff_port_hold`).
 
 Every figure below is from release run 2 at d1cc3a5 unless another run is
 named.
