@@ -14,6 +14,9 @@ clock layers, which stays open in ``signoff/pending`` with its three
 attempts. The requirements list a clean clock-layer report among the exit
 criteria, so the engine is not tagged 1.0.
 
+Every figure of the README's table that names this run or d1cc3a5 was
+compared with this record and with the two sign-off reports, and they agree.
+
 The slice was rebuilt exactly as in release run 1 (the same figures at every
 stage and in sign-off). The top differs in two fixes of 95a9b90: the slice's
 timing views now read their extraction back, and the top's registers are

@@ -34,9 +34,9 @@ named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice rate, beats per 1,000 cycles | at least 1000 | 1000 | slice bench `workload`, a9c07ec |
-| accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, a9c07ec |
-| top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 | top bench `workload`, a9c07ec |
+| slice rate, beats per 1,000 cycles | at least 1000 | 1000 | slice bench `workload`, release run 2 |
+| accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, release run 2 |
+| top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 | top bench `workload`, release run 2 |
 | engine cells in synthesis | planned 215,000 | 282,543 (slices 8 x 30,762, top 36,447) | cre_engine-cells-1, 48d0d6f |
 | slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-6, d1cc3a5 |
 | top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-10, d1cc3a5 |
