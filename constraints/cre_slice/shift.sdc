@@ -26,8 +26,9 @@ if {[info exists ::env(GRADE_DIR)]} {
 set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [get_clocks core_clk]
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free. The tester holds it at 1 while shifting and at 0 for
+# the capture edge, so this mode times the paths from scan_en to every SE pin
+# and clock-gate test enable, and the capture paths, at the shift period.
 
 # Port drive and load. Timing views are written without the driving cell,
 # which the model would otherwise count into every arc.

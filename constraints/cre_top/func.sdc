@@ -27,8 +27,8 @@ if {[info exists ::env(GRADE_DIR)]} {
 set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [get_clocks {core_clk apb_clk}]
 
-# Hold scan shift off. The scan paths get their hold repair in the shift
-# mode, which holds scan_en at 1.
+# Hold scan shift off. The scan paths and scan_en itself are timed in the
+# shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load

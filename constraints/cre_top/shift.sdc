@@ -27,8 +27,9 @@ if {[info exists ::env(GRADE_DIR)]} {
 set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [get_clocks {core_clk apb_clk}]
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free. The tester holds it at 1 while shifting and at 0 for
+# the capture edge, so this mode times the paths from scan_en to every SE pin
+# and clock-gate test enable, and the capture paths, at the shift period.
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -71,8 +72,7 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 # the register bank's D pins in the core domain. With both clocks timed
 # together here, these D paths read as same-phase paths, though the request
 # is held stable until its toggle has passed the bank's two-stage
-# synchronizer, and in shift every flop takes SI (scan_en is held at 1), so
-# no D pin is read. Give them the crossing's bound of the functional mode
+# synchronizer. Give them the crossing's bound of the functional mode
 # and drop their hold check. Scan paths leave the APB flops only for other
 # APB flops and the lockup latch on apb_clk, so they keep every check.
 set apb_request [get_cells {u_apb_port/req$* u_apb_port/req_*}]
