@@ -47,10 +47,19 @@ module cre_drain (
   logic [2:0] queue_read;
   logic [3:0] queue_count;
   logic [1:0] complete_count;
-  logic       active;
-  logic [2:0] frame_slot;
 
-  assign start_valid = !active && queue_count != 4'd0;
+  // Frames started and not yet sent, at most two
+  // The next frame starts while the current one is still being sent, so its
+  // reads follow the current frame's last read with no gap.
+  logic [2:0]  frame_slot [2];
+  logic [63:0] frame_header [2];
+  logic        frame_write;
+  logic        frame_read;
+  logic        frame_send;
+  logic [1:0]  frames_open;
+  logic [1:0]  frames_unread;
+
+  assign start_valid = queue_count != 4'd0 && frames_open != 2'd2;
   assign start_slot = queue[queue_read];
   assign join_write = queue_write + 3'(complete_valid);
   assign complete_count = 2'(complete_valid) + 2'(join_complete_valid);
@@ -90,8 +99,8 @@ module cre_drain (
 
   always_ff @(posedge core_clk) begin
     if (start_valid) begin
-      frame_slot <= start_slot;
-      tx_header <= {start_crc, 15'd0, start_fields};
+      frame_slot[frame_write] <= start_slot;
+      frame_header[frame_write] <= {start_crc, 15'd0, start_fields};
     end
   end
 
@@ -102,21 +111,26 @@ module cre_drain (
   logic [2:0]   buffer_count;
   logic         read_pending;
   logic         give;
+  logic         last_give;
   logic [5:0]   sent;
 
   assign tx_valid = buffer_count != 3'd0;
   assign tx_data = buffer[buffer_read];
   assign tx_sop = sent == 6'd0;
   assign tx_eop = sent == 6'd63;
+  assign tx_header = frame_header[frame_send];
   assign give = tx_valid && tx_ready;
+  assign last_give = give && sent == 6'd63;
 
   // Issue reads
   // Count reads in flight as taken, so every read has a buffer entry.
-  logic [6:0] lines_read;
+  logic [5:0] lines_read;
+  logic       last_read;
 
-  assign read_slot = frame_slot;
-  assign read_line = lines_read[5:0];
-  assign read_valid = active && !lines_read[6] && buffer_count + 3'(read_pending) < 3'd4 && read_ready;
+  assign read_slot = frame_slot[frame_read];
+  assign read_line = lines_read;
+  assign read_valid = frames_unread != 2'd0 && buffer_count + 3'(read_pending) < 3'd4 && read_ready;
+  assign last_read = read_valid && lines_read == 6'd63;
 
   always_ff @(posedge core_clk) begin
     if (read_pending) begin
@@ -126,21 +140,25 @@ module cre_drain (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      active <= 1'b0;
-      lines_read <= 7'd0;
+      frame_write <= 1'b0;
+      frame_read <= 1'b0;
+      frame_send <= 1'b0;
+      frames_open <= 2'd0;
+      frames_unread <= 2'd0;
+      lines_read <= 6'd0;
       read_pending <= 1'b0;
       buffer_write <= 2'd0;
       buffer_read <= 2'd0;
       buffer_count <= 3'd0;
       sent <= 6'd0;
     end else begin
-      if (start_valid) begin
-        active <= 1'b1;
-        lines_read <= 7'd0;
-      end else if (done_valid) begin
-        active <= 1'b0;
-      end else if (read_valid) begin
-        lines_read <= lines_read + 7'd1;
+      frame_write <= frame_write ^ start_valid;
+      frame_read <= frame_read ^ last_read;
+      frame_send <= frame_send ^ last_give;
+      frames_open <= frames_open + 2'(start_valid) - 2'(last_give);
+      frames_unread <= frames_unread + 2'(start_valid) - 2'(last_read);
+      if (read_valid) begin
+        lines_read <= lines_read + 6'd1;
       end
       read_pending <= read_valid;
       buffer_write <= buffer_write + 2'(read_pending);
@@ -154,23 +172,33 @@ module cre_drain (
 
   // Register the handshake events
   // Taking done and stall from flops keeps tx_ready off the report queue's
-  // clock-gate enables.
-  logic last_taken;
-  logic held;
+  // clock-gate enables. The sent frame's slot and key are kept for its done
+  // report, because the next frame's header is on tx_header by then.
+  logic        last_taken;
+  logic        held;
+  logic [2:0]  done_slot_held;
+  logic [26:0] done_key;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       last_taken <= 1'b0;
       held <= 1'b0;
     end else begin
-      last_taken <= tx_valid && tx_ready && sent == 6'd63;
+      last_taken <= last_give;
       held <= tx_valid && !tx_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (last_give) begin
+      done_slot_held <= frame_slot[frame_send];
+      done_key <= tx_header[26:0];
     end
   end
 
   // Free the slot one cycle after its last beat is taken
   assign done_valid = last_taken;
-  assign done_slot = frame_slot;
+  assign done_slot = done_slot_held;
 
   // Stall timer
   logic [15:0] held_left;
@@ -189,7 +217,7 @@ module cre_drain (
       end else if (held_left != 16'd0) begin
         held_left <= held_left - 16'd1;
       end
-      if (start_valid) begin
+      if (last_give) begin
         stall_reported <= 1'b0;
       end else if (stall_valid) begin
         stall_reported <= 1'b1;
@@ -199,6 +227,7 @@ module cre_drain (
 
   // Mark done as owned, because a slot completes only after its descriptor
   assign report_valid = done_valid || stall_valid;
-  assign report_data = {done_valid, tx_header[26:16], done_valid ? 4'd0 : 4'd3, tx_header[15:0]};
+  assign report_data = done_valid ? {1'b1, done_key[26:16], 4'd0, done_key[15:0]}
+                                   : {1'b0, tx_header[26:16], 4'd3, tx_header[15:0]};
 
 endmodule
