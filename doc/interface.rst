@@ -36,7 +36,8 @@ Each addition is the IEEE 754 sum of two values under round to nearest, ties
 to even. Subnormal inputs and results are kept, an overflow gives infinity,
 and every NaN result is the canonical NaN of the format (sign 0). An exact
 zero sum is +0 unless both addends are -0. A line that no beat has written yet
-takes -0 as its partial sum, so the first beat of a line is stored unchanged.
+takes -0 as its partial sum, so the first beat of a line is stored unchanged,
+unless it is a NaN, which is stored as the canonical NaN.
 
 Because floating-point addition does not associate, the sum of a line depends
 on order. The engine adds the beats of one line in the order in which ``rx``
@@ -319,11 +320,16 @@ takes at most one descriptor every two cycles.
 The rail side must keep a rail's peers within the same window of eight open
 chunks as the local node. A peer may send a contribution for a chunk only
 when that chunk and the seven chunks before it on the rail are the only
-chunks of the rail whose drain the peer has not yet seen. A contribution
-outside the window can find no slot and is dropped (kind 10). A chunk whose
-slot timed out or failed never drains. It leaves the window when its
-collective's completion record has been emitted, and the rest of that
-collective may then be lost.
+chunks of the rail whose drain the peer has not yet seen. A contribution that
+finds no slot for its key opens a free slot (kind 4), and it is dropped
+(kind 10) only when every slot is taken. A chunk whose slot timed out or
+failed never drains. It leaves the window when its collective's completion
+record has been emitted, and the rest of that collective may then be lost.
+Its late contributions, the local one included, can still open free slots
+and hold them until they time out, so that another collective's
+contributions on the rail can find no slot. The rail side must therefore not
+send another collective's contributions on the rail until no contribution of
+the failed collective can still arrive and its tracker entry is free.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -488,12 +494,13 @@ chunk 0 upwards, one chunk a cycle. Each rail has a four-entry queue, and the
 segmenter waits while the next chunk's queue is full. A slow rail therefore
 holds the others back only once its queue is full. When the segmenter has
 issued the last chunk, it is idle. Each queue feeds the ``cd_in`` port of its
-slice through two pipeline stages.
+slice through two pipeline stages of two descriptors each.
 
 A descriptor whose length or contributions is 0 gets a completion record with
 ``invalid`` at once, and nothing is issued. A descriptor whose identifier
 belongs to a taken entry gets a record with ``busy`` at once, and nothing is
-issued.
+issued. An invalid descriptor gets ``invalid`` alone, even if its identifier
+is in use.
 
 When the entry of a collective ends (see Tracker), the segmenter stops
 issuing it, and each rail discards that collective's descriptors as they
@@ -537,14 +544,17 @@ rail, and stays at 0 while no active entry has chunks due there. A new
 collective that takes an entry after an idle time therefore gets the full
 timeout. When the timer reaches the rail timeout, every active entry with
 chunks due on that rail ends with ``silent`` and the rail's bit in the silent
-mask, and the timer starts again at 0.
+mask, and the timer starts again at 0. A new ``RAIL_TIMEOUT`` applies from each
+rail timer's next restart.
 
 An ended entry emits its completion record. Once the record has been taken,
 an entry that ended clean is free, and one that ended with ``silent`` or
 ``failed`` is retiring. A retiring entry keeps its identifier, and a
-descriptor that reuses it gets a ``busy`` record. The entry becomes free when
-its held count is 0 on every rail and at least ``SLOT_TIMEOUT`` cycles have
-passed since its record was taken. This ensures that a stalled chunk of an
+descriptor that reuses it gets a ``busy`` record. The entry ages in periods of
+``SLOT_TIMEOUT[15:5]`` + 1 cycles from the cycle in which its record is taken.
+It becomes free once its held count is 0 on every rail and 32 to 33 such
+periods have passed, which is more than ``SLOT_TIMEOUT`` cycles and at most
+331 cycles with ``SLOT_TIMEOUT`` at 300. This ensures that a stalled chunk of an
 ended collective can never count towards a new collective with the same
 identifier. It also ensures that a slot that peers opened without its
 descriptor has timed out by then, unless peers still send to it.
@@ -561,8 +571,7 @@ meaning.
 Registers
 ~~~~~~~~~
 
-The APB port is an APB3 slave, and every access takes at least one wait
-state. An access to an address that is not listed, and a write to a read-only
+The APB port is an APB3 slave. An access to an address that is not listed, and a write to a read-only
 register, end with ``apb_pslverr`` and change nothing. Writes to reserved
 bits are ignored, and reserved bits read 0.
 
@@ -590,7 +599,11 @@ the slices as ``cfg_slot_timeout``.
 Each access crosses to the register bank in ``core_clk`` by a
 request/acknowledge handshake with held address and data. The APB side raises
 a request in the access phase and returns ``apb_pready`` once the acknowledge
-comes back, five or six ``apb_clk`` cycles later. A read returns the value of
+comes back. At the rated clocks (800 MHz and 100 MHz) every access takes four wait states, so
+``apb_pready`` is 1 on the fifth rising edge of ``apb_clk`` in the access
+phase. An access whose access phase begins in the first two ``apb_clk``
+cycles after the APB port leaves reset takes up to two more, because the port
+first waits to see the acknowledge low. A read returns the value of
 the register in the ``core_clk`` cycle in which the request is served. A
 write and a hardware update never meet on one register, because the
 registers that hardware updates are read-only.
