@@ -599,13 +599,13 @@ the slices as ``cfg_slot_timeout``.
 Each access crosses to the register bank in ``core_clk`` by a
 request/acknowledge handshake with held address and data. The APB side raises
 a request in the access phase and returns ``apb_pready`` once the acknowledge
-comes back. At the rated clocks (800 MHz and 100 MHz) every access takes four wait states, so
-``apb_pready`` is 1 on the fifth rising edge of ``apb_clk`` in the access
-phase. An access whose access phase begins in the first two ``apb_clk``
-cycles after the APB port leaves reset takes up to two more, because the port
-first waits to see the acknowledge low. A read returns the value of
-the register in the ``core_clk`` cycle in which the request is served. A
-write and a hardware update never meet on one register, because the
+comes back. At the rated clocks (800 MHz and 100 MHz) every access takes four
+wait states, so ``apb_pready`` is 1 on the fifth rising edge of ``apb_clk`` in
+the access phase. An access whose access phase begins in the first two
+``apb_clk`` cycles after the APB port leaves reset takes up to two more,
+because the port first waits to see the acknowledge low. A read returns the
+value of the register in the ``core_clk`` cycle in which the request is
+served. A write and a hardware update never meet on one register, because the
 registers that hardware updates are read-only.
 
 An access that gets no acknowledge within 16 ``apb_clk`` cycles of its access
