@@ -51,6 +51,7 @@ sta-clocks:
 # their own with the clocks propagated.
 STA_TEST := build/sta/test
 sta_test = $(MAKE) --no-print-directory STA_CORNERS=SS STA_MODES=func STA_INPUTS=$(STA_INPUTS)
+sta_test_shift = $(MAKE) --no-print-directory STA_CORNERS=SS STA_MODES=shift STA_INPUTS=$(STA_INPUTS)
 sta_test_clocks = $(sta_test) $(if $(filter 1,$(STA_DEV_IDEAL)),STA_DEV_IDEAL=0 STA_OUT=$(STA_TEST)/clocks)
 
 # Run a case that must fail: $(1) command, $(2) case, $(3) the reason to find in its log
@@ -65,6 +66,8 @@ sta-test:
 	mkdir -p $(STA_TEST)/no_spef
 	@echo "sta-test: functional constraints with core_clk at 500 ps"
 	@$(call sta_refused,$(sta_test) sta-flat STA_OUT=$(STA_TEST)/period STA_SDC=func=tests/cases/sta_tight_period.sdc,sta_tight_period,setup slack -)
+	@echo "sta-test: shift constraints with scan_en held at 1"
+	@$(call sta_refused,$(sta_test_shift) sta-flat STA_OUT=$(STA_TEST)/scan_en STA_SDC=shift=tests/cases/sta_scan_en_held.sdc,sta_scan_en_held,scan enables have no setup path from scan_en)
 	@echo "sta-test: a folder of given slice parasitics without the SS file"
 	@$(call sta_refused,$(sta_test) sta-flat STA_OUT=$(STA_TEST)/no_spef STA_INPUTS=$(STA_TEST)/no_spef/inputs STA_SLICE_SPEF=$(STA_TEST)/no_spef,missing_spef,no SS parasitics for cre_slice)
 	@echo "sta-test: clock limits of 1 ps, below every measured figure"

@@ -257,6 +257,8 @@ SUMMARY_KEYS = {
     "setup_wns_ps": float, "setup_tns_ps": float, "setup_violations": int, "hold_wns_ps": float,
     "hold_tns_ps": float, "hold_violations": int, "endpoints": int, "check_setup_lines": int,
     "clock_pins": int, "clock_sinks": int, "clock_as_data": int, "seconds": float, "end": str,
+    "scan_enable_pins": int, "scan_en_setup_ps": str, "scan_en_setup_unreached": int, "scan_en_hold_ps": str,
+    "scan_en_hold_unreached": int,
 }
 CLOCK_KEYS = ("clock_pins", "clock_sinks", "clock_as_data")
 
@@ -400,6 +402,23 @@ def timing(args):
                 failures.append(f"{where}: {side} slack {figures[name]:.1f} ps on {figures[side + '_violations']} "
                                 f"endpoints, worst at {ends[0][0]} (paths in {folder}/{side}_paths.rpt)")
             worst += [(corner, mode, side, *end) for end in ends[:args.list]]
+    lines += ["", "Paths from scan_en to the scan enables (flop and clock-gate SE pins) in the shift mode, which leaves",
+              "scan_en free. Every scan enable must be reached, and the slack is in ps.", "",
+              f"{'corner':<7}{'mode':<7}{'enables':>9}{'setup WNS':>11}{'unreached':>11}{'hold WNS':>10}{'unreached':>11}"]
+    for (corner, mode), folder in folders.items():
+        if mode != "shift":
+            continue
+        where = f"{corner} {mode}"
+        figures = read_summary(folder)
+        lines.append(f"{corner:<7}{mode:<7}{figures['scan_enable_pins']:>9}{figures['scan_en_setup_ps']:>11}"
+                     f"{figures['scan_en_setup_unreached']:>11}{figures['scan_en_hold_ps']:>10}"
+                     f"{figures['scan_en_hold_unreached']:>11}")
+        if not figures["scan_enable_pins"]:
+            failures.append(f"{where}: no scan enable pin found")
+        for side in ("setup", "hold"):
+            if figures[f"scan_en_{side}_ps"] == "none" or figures[f"scan_en_{side}_unreached"]:
+                failures.append(f"{where}: {figures[f'scan_en_{side}_unreached']} of {figures['scan_enable_pins']} "
+                                f"scan enables have no {side} path from scan_en")
     lines += ["", f"Worst endpoints of each session (the full paths are in each session's *_paths.rpt)", "",
               f"{'corner':<7}{'mode':<7}{'check':<7}{'slack':>9}  endpoint"]
     for corner, mode, side, endpoint, slack in worst:

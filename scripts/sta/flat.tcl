@@ -165,6 +165,32 @@ record hold_violations [sta::endpoint_violation_count min]
 record endpoints [sta::endpoint_count]
 puts "flat: timed at [elapsed] s"
 
+# Paths from scan_en to every scan enable, flop SE and clock-gate SE alike.
+# The functional mode holds scan_en at 0, so only the shift mode has them.
+set enable_pins [get_pins -quiet -hierarchical */SE]
+record scan_enable_pins [llength $enable_pins]
+foreach {side name} {max setup min hold} {
+  set reached [dict create]
+  set worst ""
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set reached [get_full_name [get_property $path_end endpoint]] 1
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set unreached 0
+  foreach pin $enable_pins {
+    if {![dict exists $reached [get_full_name $pin]]} {
+      incr unreached
+    }
+  }
+  record scan_en_${name}_ps [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+  record scan_en_${name}_unreached $unreached
+}
+puts "flat: scan_en paths at [elapsed] s"
+
 # Write the worst paths and endpoints
 foreach {side name} {max setup min hold} {
   report_checks -path_delay $side -group_path_count $paths -sort_by_slack \
