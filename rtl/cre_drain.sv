@@ -55,7 +55,7 @@ module cre_drain (
   logic [63:0] frame_header [2];
   logic        frame_write;
   logic        frame_read;
-  logic        frame_send;
+  logic        frame_sent;
   logic [1:0]  frames_open;
   logic [1:0]  frames_unread;
 
@@ -111,16 +111,18 @@ module cre_drain (
   logic [2:0]   buffer_count;
   logic         read_pending;
   logic         give;
-  logic         last_give;
+  logic         last_taken;
   logic [5:0]   sent;
 
   assign tx_valid = buffer_count != 3'd0;
   assign tx_data = buffer[buffer_read];
   assign tx_sop = sent == 6'd0;
   assign tx_eop = sent == 6'd63;
-  assign tx_header = frame_header[frame_send];
   assign give = tx_valid && tx_ready;
-  assign last_give = give && sent == 6'd63;
+
+  // Switch tx_header on the edge that takes the last beat. The frame pointer
+  // itself moves one edge later, so that tx_ready reaches no more registers.
+  assign tx_header = frame_header[frame_sent ^ last_taken];
 
   // Issue reads
   // Count reads in flight as taken, so every read has a buffer entry.
@@ -142,7 +144,7 @@ module cre_drain (
     if (!rst_n) begin
       frame_write <= 1'b0;
       frame_read <= 1'b0;
-      frame_send <= 1'b0;
+      frame_sent <= 1'b0;
       frames_open <= 2'd0;
       frames_unread <= 2'd0;
       lines_read <= 6'd0;
@@ -154,8 +156,8 @@ module cre_drain (
     end else begin
       frame_write <= frame_write ^ start_valid;
       frame_read <= frame_read ^ last_read;
-      frame_send <= frame_send ^ last_give;
-      frames_open <= frames_open + 2'(start_valid) - 2'(last_give);
+      frame_sent <= frame_sent ^ last_taken;
+      frames_open <= frames_open + 2'(start_valid) - 2'(last_taken);
       frames_unread <= frames_unread + 2'(start_valid) - 2'(last_read);
       if (read_valid) begin
         lines_read <= lines_read + 6'd1;
@@ -172,33 +174,26 @@ module cre_drain (
 
   // Register the handshake events
   // Taking done and stall from flops keeps tx_ready off the report queue's
-  // clock-gate enables. The sent frame's slot and key are kept for its done
-  // report, because the next frame's header is on tx_header by then.
-  logic        last_taken;
-  logic        held;
-  logic [2:0]  done_slot_held;
-  logic [26:0] done_key;
+  // clock-gate enables.
+  logic held;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       last_taken <= 1'b0;
       held <= 1'b0;
     end else begin
-      last_taken <= last_give;
+      last_taken <= tx_valid && tx_ready && sent == 6'd63;
       held <= tx_valid && !tx_ready;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (last_give) begin
-      done_slot_held <= frame_slot[frame_send];
-      done_key <= tx_header[26:0];
-    end
-  end
+  // Free the slot one cycle after its last beat is taken. The sent frame
+  // keeps its entry until then, because the next start waits for it.
+  logic [26:0] done_key;
 
-  // Free the slot one cycle after its last beat is taken
   assign done_valid = last_taken;
-  assign done_slot = done_slot_held;
+  assign done_slot = frame_slot[frame_sent];
+  assign done_key = frame_header[frame_sent][26:0];
 
   // Stall timer
   logic [15:0] held_left;
@@ -217,7 +212,7 @@ module cre_drain (
       end else if (held_left != 16'd0) begin
         held_left <= held_left - 16'd1;
       end
-      if (last_give) begin
+      if (last_taken) begin
         stall_reported <= 1'b0;
       end else if (stall_valid) begin
         stall_reported <= 1'b1;
