@@ -49,6 +49,7 @@
       "+test=window",
       "+test=framing",
       "+test=drain",
+      "+test=stream",
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -154,6 +154,11 @@ module cre_slice_tb;
   // Checks switched on by a test
   bit       require_rx_ready;
   bit       require_prompt;
+  bit       require_back_to_back;
+
+  // A frame complete at the drain when the one before ends
+  bit       frame_waiting;
+  int       frames_followed;
 
   // Measurements
   longint   rx_accepted;
@@ -377,6 +382,7 @@ module cre_slice_tb;
       edges_since_release = 0;
       model.reset();
       tx_frame_beats = 0;
+      frame_waiting = 0;
       last_tx_held = 0;
       last_cd_held = 0;
       cd_accept_cycles.delete();
@@ -440,6 +446,15 @@ module cre_slice_tb;
         end
         if (tx_taken) begin
           model.tx_beat(tx_data, tx_sop, tx_eop, tx_header);
+          if (tx_sop && frame_waiting) begin
+            if (cycle != tx_eop_cycle + 1)
+              fail($sformatf("tx idle for %0d cycles between frames: beat 63 on edge %0d, next beat 0 on edge %0d",
+                             cycle - tx_eop_cycle - 1, tx_eop_cycle, cycle));
+            frame_waiting = 0;
+            frames_followed++;
+          end
+          if (tx_eop && require_back_to_back && model.drain_queue.size() != 0)
+            frame_waiting = 1;
           if (tx_eop)
             tx_eop_cycle = cycle;
           tx_frame_beats = tx_eop ? 0 : tx_frame_beats + 1;
@@ -1849,6 +1864,69 @@ module cre_slice_tb;
   endtask
 
   // -----------------------------------------------------------------------
+  // Stream: chunks of one contribution, back to back
+  // -----------------------------------------------------------------------
+
+  task automatic test_stream();
+    logic [63:0] header;
+    longint base;
+    longint window_start;
+    longint window_end;
+    longint beats_in_window;
+    int chunks;
+    int late;
+    int rate;
+
+    apply_reset(4, 4096);
+    model.latency_limit = 8;
+    chunks = 40;
+    late = 3;
+
+    // Send the descriptors of the first three chunks during the third
+    // contribution, so that three frames are complete together and the drain
+    // stays about two frames behind rx from then on. The lag keeps every
+    // draining slot out of the bank that rx is writing.
+    phase($sformatf("%0d chunks of one contribution, descriptors of the first %0d late", chunks, late));
+    base = cycle + 8;
+    for (int i = 0; i < chunks; i++) begin
+      header = make_header(16'h5800, 16'(i), 8'd1, i % 2);
+      send_descriptor(descriptor_for(header), (i < late) ? base + 64 * (late - 1) + 42 : 0);
+      plan_contribution(2'(i % 4), header, base + 64 * i, 1);
+    end
+    commit_schedule();
+    rx_accept_cycles.delete();
+
+    // Check every cycle from the first beat on
+    phase("one beat a cycle at rx, every ready high");
+    while (cycle < base)
+      @(posedge core_clk);
+    require_rx_ready = 1;
+    require_back_to_back = 1;
+    wait_rx_drained(64 * chunks + 2000, "stream");
+    require_rx_ready = 0;
+
+    // Rate over the steady part, as in the workload
+    window_start = rx_accept_cycles[64];
+    window_end = rx_accept_cycles[rx_accept_cycles.size() - 65];
+    beats_in_window = rx_accept_cycles.size() - 129;
+    rate = int'((1000 * beats_in_window) / (window_end - window_start));
+    phase($sformatf("%0d beats accepted, %0d a kilocycle over a steady window of %0d cycles",
+                    rx_accept_cycles.size(), rate, window_end - window_start));
+
+    wait_quiet(4000, "stream drain");
+    require_back_to_back = 0;
+    phase($sformatf("%0d frames drained, %0d of them complete when the frame before ended",
+                    model.frames_done, frames_followed));
+    if (model.frames_done != chunks)
+      fail($sformatf("%0d chunks drained, expected %0d", model.frames_done, chunks));
+    if (frames_followed != chunks - 1)
+      fail($sformatf("%0d frames found complete at the end of the frame before, expected %0d",
+                     frames_followed, chunks - 1));
+    if (rate < 1000)
+      fail($sformatf("rate %0d beats per 1000 cycles, expected 1000", rate));
+  endtask
+
+  // -----------------------------------------------------------------------
   // Reset
   // -----------------------------------------------------------------------
 
@@ -2268,6 +2346,9 @@ module cre_slice_tb;
     cd_out_ready_percent = 100;
     require_rx_ready = 0;
     require_prompt = 0;
+    require_back_to_back = 0;
+    frame_waiting = 0;
+    frames_followed = 0;
     rx_accepted = 0;
     release_accept_cycle = -1;
     tx_eop_cycle = -1;
@@ -2305,6 +2386,7 @@ module cre_slice_tb;
       "arith":     test_arith();
       "framing":   test_framing();
       "drain":     test_drain();
+      "stream":    test_stream();
       "reset":     test_reset();
       "random":    test_random();
       "reference": test_reference();
