@@ -69,6 +69,7 @@
       "+test=apb_core_reset",
       "+test=resets",
       "+test=slots",
+      "+test=late_peer",
       "+test=random +seed=1",
       "+test=random +seed=2 +apb_period_ns=9.93"
     ],

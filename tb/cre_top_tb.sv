@@ -1944,6 +1944,173 @@ module cre_top_tb;
   endtask
 
   // -----------------------------------------------------------------------
+  // Run: a late peer's slot keeps the identifier of a failed collective
+  // -----------------------------------------------------------------------
+
+  localparam logic [15:0] HalfOne = 16'h3C00;
+  localparam logic [15:0] HalfTwo = 16'h4000;
+  localparam logic [15:0] HalfFour = 16'h4400;
+  localparam logic [15:0] HalfSeven = 16'h4700;
+  localparam logic [15:0] HalfHundred = 16'h5640;
+
+  // Queue a contribution to chunk 0 on rail 0 with one value in every element
+  function automatic contribution chunk_zero_contribution(collective item, int beats, int flow, logic [15:0] value,
+                                                          longint not_before);
+    contribution part;
+    logic [63:0] header;
+    header = make_header(item.id, 16'd0, 8'(item.contributions), item.bf16);
+    part = new(null, header, item.bf16, beats, 1'b1, 1'b0);
+    part.filled = 1;
+    part.fill = value;
+    part.flow = flow;
+    part.not_before = not_before;
+    rails[0].pending.push_back(part);
+    return part;
+  endfunction
+
+  task automatic wait_emitted(collective item, int limit);
+    int waited;
+    waited = 0;
+    while (item.emitted[0] == 0) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        check_failed($sformatf("%s: no chunk descriptor on rail 0 after %0d cycles", item.name(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // A peer's contribution fails chunk 0 of collective X on rail 0. A slow peer then opens a
+  // slot for the same chunk while X is retiring, and X's identifier is posted again until it
+  // is taken. The slot must keep the identifier busy until it has timed out, so the new
+  // chunk sums only its own three contributions.
+  task automatic run_late_peer();
+    collective failed;
+    collective reuse;
+    contribution first;
+    contribution broken;
+    contribution late;
+    contribution part;
+    longint record_cycle;
+    longint late_last;
+    int attempts;
+    int wrong;
+    int lane_value;
+
+    power_up(300, 20000);
+    set_rails(1, 0, 4, 100, 100);
+    host.immediate_limit = 10;
+
+    // Fail chunk 0 of X with a peer cut short after six beats
+    phase("late peer: collective X fails on rail 0, slot timeout 300");
+    failed = make_collective(1, 3, FormatFp16);
+    failed.scripted = 1;
+    failed.expected = OutcomeFailed;
+    failed.failed_mask = 8'h01;
+    host.post(failed);
+    wait_emitted(failed, 500);
+    first = chunk_zero_contribution(failed, BeatsPerChunk, 0, HalfOne, cycle);
+    broken = chunk_zero_contribution(failed, 6, 1, HalfOne, cycle);
+    broken.after = first;
+    broken.after_beats = BeatsPerChunk;
+    rails[0].expect_fails++;
+    wait_recorded(failed, 2000);
+    record_cycle = failed.record_cycle;
+    phase($sformatf("late peer: record of X %s", completion_text(failed.record)));
+
+    // The slow peer's contribution opens a slot of its own, which times out
+    late = chunk_zero_contribution(failed, BeatsPerChunk, 2, HalfHundred, record_cycle + 20);
+    rails[0].expect_fails++;
+    while (late.sent < BeatsPerChunk) begin
+      @(posedge core_clk);
+      if (cycle > record_cycle + 1000) begin
+        check_failed("late peer: the slow peer's contribution was not taken");
+        break;
+      end
+    end
+    late_last = cycle;
+    phase($sformatf("late peer: slow peer's last beat %0d cycles after the record", late_last - record_cycle));
+
+    // Post X's identifier again until it is not busy
+    while (cycle < record_cycle + 300)
+      @(posedge core_clk);
+    attempts = 0;
+    reuse = null;
+    while (reuse == null && cycle < record_cycle + 2000) begin
+      collective attempt;
+      int waited;
+      attempt = new(failed.id, 1, 3, FormatFp16, failed.address + 33'h4_0000);
+      attempt.scripted = 1;
+      attempt.may_be_busy = 1;
+      host.post(attempt);
+      wait_accepted(attempt, 200);
+      waited = 0;
+      while (!attempt.recorded && waited < 20) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (attempt.recorded && attempt.expected == OutcomeBusy)
+        attempts++;
+      else
+        reuse = attempt;
+    end
+    if (reuse == null) begin
+      check_failed("late peer: X's identifier still busy 2000 cycles after its record");
+      return;
+    end
+    phase($sformatf("late peer: reuse taken %0d cycles after the record, after %0d busy records", reuse.accept_cycle - record_cycle,
+                    attempts));
+    if (reuse.accept_cycle < late_last + slot_timeout)
+      check_failed($sformatf("late peer: reuse taken %0d cycles after the slow peer's last beat, before its slot timed out",
+                             reuse.accept_cycle - late_last));
+    if (reuse.accept_cycle > late_last + slot_timeout + 100)
+      check_failed($sformatf("late peer: reuse taken %0d cycles after the slow peer's last beat, 100 more than the slot timeout",
+                             reuse.accept_cycle - late_last));
+
+    // The new collective's three contributions follow its descriptor
+    rails[0].capture_key = {16'd0, failed.id};
+    rails[0].capture_owner = reuse;
+    rails[0].captured.delete();
+    rails[0].capture_armed = 1;
+    wait_emitted(reuse, 500);
+    first = chunk_zero_contribution(reuse, BeatsPerChunk, 0, HalfOne, cycle);
+    part = chunk_zero_contribution(reuse, BeatsPerChunk, 1, HalfFour, cycle);
+    part.after = first;
+    part.after_beats = 1;
+    late = chunk_zero_contribution(reuse, BeatsPerChunk, 2, HalfTwo, cycle);
+    late.after = part;
+    late.after_beats = 1;
+    while (rails[0].capture_armed) begin
+      @(posedge core_clk);
+      if (cycle > reuse.accept_cycle + 2000) begin
+        check_failed("late peer: the new chunk did not drain");
+        break;
+      end
+    end
+
+    // Check every element of the drained chunk
+    wrong = 0;
+    lane_value = -1;
+    foreach (rails[0].captured[line])
+      for (int lane = 0; lane < 8; lane++)
+        if (rails[0].captured[line][16*lane +: 16] !== HalfSeven) begin
+          if (wrong == 0)
+            lane_value = int'(rails[0].captured[line][16*lane +: 16]);
+          wrong++;
+        end
+    if (rails[0].captured.size() != BeatsPerChunk || wrong != 0)
+      check_failed($sformatf("late peer: %0d of %0d elements of the new chunk differ from 16'h%04h, the first reads 16'h%04h",
+                             wrong, 8 * rails[0].captured.size(), HalfSeven, lane_value));
+    else
+      phase($sformatf("late peer: every element of the new chunk is 16'h%04h", HalfSeven));
+    wait_recorded(reuse, 2000);
+    phase($sformatf("late peer: record of the reuse %s", completion_text(reuse.record)));
+    wait_quiet(2000, "late peer");
+    check_counters("late peer");
+    check_status_entries(0, "late peer STATUS");
+  endtask
+
+  // -----------------------------------------------------------------------
   // Run selection and watchdog
   // -----------------------------------------------------------------------
 
@@ -1970,6 +2137,7 @@ module cre_top_tb;
       "apb_core_reset": run_apb_core_reset();
       "resets":         run_resets();
       "slots":          run_slots();
+      "late_peer":      run_late_peer();
       "random":         run_random();
       default:          check_failed($sformatf("unknown test %s", test_name));
     endcase

@@ -179,6 +179,11 @@ package cre_top_bench_pkg;
     longint start_after;
     int hold_from;
 
+    // Directed runs send the contributions themselves and may post an
+    // identifier that can still be busy
+    bit scripted;
+    bit may_be_busy;
+
     // Time of the event that a fault's record follows
     chunk_model fault_chunk;
     longint fault_seen;
@@ -329,6 +334,11 @@ package cre_top_bench_pkg;
     int gap_cycles;
     longint gap_until;
 
+    // One value in every element, and a fixed flow, for directed runs
+    bit filled;
+    logic [15:0] fill;
+    int flow;
+
     function new(chunk_model chunk, logic [63:0] header, bit bf16, int beats, bit sop, bit summed);
       this.chunk = chunk;
       this.header = header;
@@ -339,6 +349,7 @@ package cre_top_bench_pkg;
       style = StyleModerate;
       pause_at = -1;
       gap_at = -1;
+      flow = -1;
     endfunction
   endclass
 
@@ -401,6 +412,13 @@ package cre_top_bench_pkg;
     bit holding;
     longint offered_since;
 
+    // A drained frame that a directed run checks itself
+    bit capture_armed;
+    bit capturing;
+    logic [31:0] capture_key;
+    collective capture_owner;
+    logic [127:0] captured[$];
+
     // Port history for the valid/ready rules
     logic last_tx_valid;
     logic last_tx_ready;
@@ -451,6 +469,9 @@ package cre_top_bench_pkg;
       stall_left = 0;
       holding = 0;
       offered_since = -1;
+      capture_armed = 0;
+      capturing = 0;
+      captured.delete();
       presented_flow = -1;
       rx_valid = 0;
       rx_sop = 0;
@@ -756,6 +777,10 @@ package cre_top_bench_pkg;
       owner.emitted[index]++;
       key = data[31:0];
 
+      // A directed run sends this collective's contributions itself
+      if (owner.scripted)
+        return;
+
       // Every chunk of a collective planned with cuts: its contribution is cut after a
       // few beats by a resend of the same chunk on its flow. The resend, and another
       // copy on a second flow a cycle later, find the slot failing.
@@ -951,7 +976,7 @@ package cre_top_bench_pkg;
         if (flows[f] != null)
           continue;
         foreach (pending[i]) begin
-          if (may_start(pending[i])) begin
+          if (may_start(pending[i]) && (pending[i].flow < 0 || pending[i].flow == f)) begin
             flows[f] = pending[i];
             pending.delete(i);
             break;
@@ -1007,7 +1032,9 @@ package cre_top_bench_pkg;
 
       // Keep the partial sum's read in its own statement: Verilator evaluates both
       // arms of a simple if-else assignment, and stray beats have no chunk.
-      if (item.style == StyleHard) begin
+      if (item.filled) begin
+        rx_data = {8{item.fill}};
+      end else if (item.style == StyleHard) begin
         partial = item.chunk.sum.lines[item.sent];
         rx_data = hard_beat(partial, item.bf16);
       end else begin
@@ -1018,6 +1045,18 @@ package cre_top_bench_pkg;
     // One drained beat taken at tx
     function void take_tx_beat(logic sop, logic eop, logic [127:0] data, logic [63:0] header);
       logic [31:0] key;
+
+      // Keep the captured frame's beats for the run to check
+      if (capturing || (frame == null && capture_armed && sop && header[31:0] == capture_key)) begin
+        capturing = !eop;
+        captured.push_back(data);
+        if (eop) begin
+          capture_armed = 0;
+          expect_chunks++;
+          capture_owner.done[index]++;
+        end
+        return;
+      end
       if (frame == null) begin
         key = header[31:0];
         if (!sop)
@@ -1242,7 +1281,8 @@ package cre_top_bench_pkg;
           end
         if (position >= 0) begin
           item = awaiting[position];
-          check_failed($sformatf("%s got a busy record, but its identifier was free", item.name()));
+          if (!item.may_be_busy)
+            check_failed($sformatf("%s got a busy record, but its identifier was free", item.name()));
           for (int r = 0; r < 8; r++)
             foreach (rails[r].expected[k])
               if (rails[r].expected[k].owner == item) begin
