@@ -2,7 +2,7 @@
 
 from __future__ import annotations
 
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
 from enum import Enum, IntEnum
 from typing import Mapping, NamedTuple
@@ -610,7 +610,7 @@ class TopModel:
     its immediate record waits to be loaded. A retiring entry is aged like
     the tracker's: a shared step pulses every SLOT_TIMEOUT[15:5] + 1 cycles
     from reset, and the entry is free once AGE_PULSES pulses have passed
-    since its record was taken and nothing is held.
+    since its record was taken and its held count is 0 on every rail.
     """
 
     def __init__(self, collectives: int = 16) -> None:
@@ -627,6 +627,7 @@ class TopModel:
         self.rail_fails = [0] * RAILS
         self.rail_unmatched = [0] * RAILS
         self.entries = [Entry() for _ in range(self.collectives)]
+        self.opened: list[Counter[int]] = [Counter() for _ in range(RAILS)]
         self.queues: list[deque[tuple[int, int]]] = [deque() for _ in range(RAILS)]
         self.silence = [0] * RAILS
         self.issue: Issue | None = None
@@ -725,6 +726,13 @@ class TopModel:
                 self.rail_drops[rail] = (self.rail_drops[rail] + 1) & 0xFFFF_FFFF
             if kind in FAIL_KINDS:
                 self.rail_fails[rail] = (self.rail_fails[rail] + 1) & 0xFFFF_FFFF
+
+            # Count the slots that contributions opened, whether or not an entry holds the identifier
+            if kind == Kind.OPEN:
+                self.opened[rail][collective] += 1
+            elif kind == Kind.JOIN or (kind in OWNED_KINDS and not report_owned(word)):
+                if self.opened[rail][collective] > 0:
+                    self.opened[rail][collective] -= 1
             if kind > Kind.JOIN:
                 continue
             index = self._match(collective)
@@ -769,10 +777,10 @@ class TopModel:
         self._discard_ended()
         pulse = self.age_step >= self.slot_timeout >> 5
         self.age_step = 0 if pulse else self.age_step + 1
-        for entry in self.entries:
+        for index, entry in enumerate(self.entries):
             if entry.state is not EntryState.RETIRING:
                 continue
-            if entry.age_left == 0 and not any(entry.held):
+            if entry.age_left == 0 and not any(self.held_count(index, rail) for rail in range(RAILS)):
                 entry.state = EntryState.FREE
             elif pulse and entry.age_left > 0:
                 entry.age_left -= 1
@@ -780,6 +788,13 @@ class TopModel:
         self._issue_one()
         self._send_record()
         self.time += 1
+
+    def held_count(self, index: int, rail: int) -> int:
+        """Descriptors of the entry queued or owning a slot on the rail, and
+        slots there that contributions opened with its identifier and that no
+        descriptor has joined."""
+        entry = self.entries[index]
+        return entry.held[rail] + self.opened[rail][entry.collective]
 
     def _send_record(self) -> None:
         # Load the output, the segmenter's record first, then the lowest ended entry

@@ -749,16 +749,16 @@ def test_report_restarts_silence_timer():
     assert top.apb_read(model.ADDRESS_RAILS + 4)[0] == 1
 
 
-def test_open_and_join_leave_held_count():
+def test_open_and_join_move_held_count():
     top = enabled_top()
     top.post(ReduceDescriptor(0x4B, 1, 2, False, 0).pack())
     top.step({0: model.report_word(Kind.OPEN, 0x4B, 0)})
-    assert top.entries[0].held[0] == 1
+    assert top.held_count(0, 0) == 2
     drain_queues(top)
     top.step({0: model.report_word(Kind.JOIN, 0x4B, 0)})
-    assert top.entries[0].held[0] == 1
+    assert top.held_count(0, 0) == 1
     done(top, 0, 0x4B, 0)
-    assert top.entries[0].held[0] == 0
+    assert top.held_count(0, 0) == 0
     top.step()
     assert top.entries[0].state is model.EntryState.FREE
 
@@ -768,22 +768,65 @@ def test_peer_slot_before_entry_keeps_held_count():
     top.step({0: model.report_word(Kind.OPEN, 0x4F, 0)})
     assert top.apb_read(model.ADDRESS_RAILS + 12)[0] == 1
     top.post(ReduceDescriptor(0x4F, 1, 2, False, 0).pack())
+    top.step()
+    assert top.held_count(0, 0) == 2
     drain_queues(top)
     top.step({0: model.report_word(Kind.JOIN, 0x4F, 0)})
-    assert top.entries[0].held[0] == 1
+    assert top.held_count(0, 0) == 1
     done(top, 0, 0x4F, 0)
     top.step()
     assert top.records == [CompletionRecord(0x4F, 1)]
     assert top.entries[0].state is model.EntryState.FREE
 
 
-def test_unowned_reports_leave_held_count():
+def test_unowned_release_lowers_held_count():
     top = enabled_top()
     top.post(ReduceDescriptor(0x4F, 2, 2, False, 0).pack())
     drain_queues(top)
-    top.step({0: model.report_word(Kind.TIMEOUT, 0x4F, 0),
+    top.step({0: model.report_word(Kind.OPEN, 0x4F, 8)})
+    assert top.held_count(0, 0) == 2
+    top.step({0: model.report_word(Kind.TIMEOUT, 0x4F, 8),
               1: model.report_word(Kind.FAILED, 0x4F, 1, owned=True)})
-    assert top.entries[0].held[:2] == [1, 0]
+    assert [top.held_count(0, rail) for rail in range(2)] == [1, 0]
+
+
+def test_late_peer_slot_holds_retiring_entry():
+    top = enabled_top()
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 300)
+    top.post(ReduceDescriptor(0x50, 1, 3, False, 0).pack())
+    drain_queues(top)
+    top.step({0: model.report_word(Kind.FAILED, 0x50, 0, owned=True)})
+    top.step()
+    assert top.records[-1] == CompletionRecord(0x50, 1, failed=True, failed_rails=0x01)
+
+    # A slow peer opens a slot for the failed chunk, which keeps the identifier past the aging
+    top.idle(20)
+    top.step({0: model.report_word(Kind.OPEN, 0x50, 0)})
+    top.idle(model.AGE_PULSES * (300 // 32 + 1) + 10)
+    assert top.entries[0].state is model.EntryState.RETIRING
+    top.post(ReduceDescriptor(0x50, 1, 3, False, 0).pack())
+    top.step()
+    assert top.records[-1] == CompletionRecord(0x50, 1, busy=True)
+    top.step({0: model.report_word(Kind.TIMEOUT, 0x50, 0)})
+    top.step()
+    assert top.entries[0].state is model.EntryState.FREE
+
+
+def test_peer_slot_before_entry_holds_retiring_entry():
+    top = enabled_top()
+    top.apb_write(model.ADDRESS_SLOT_TIMEOUT, 100)
+    top.step({0: model.report_word(Kind.OPEN, 0x51, 8)})
+    top.post(ReduceDescriptor(0x51, 16, 2, False, 0).pack())
+    top.idle(2)
+    assert top.take_chunk(1) is not None
+    top.step({1: model.report_word(Kind.FAILED, 0x51, 1, owned=True)})
+    top.idle(model.AGE_PULSES * (100 // 32 + 1) + 10)
+    assert top.records[-1].failed
+    assert top.entries[0].held == [0] * model.RAILS
+    assert top.entries[0].state is model.EntryState.RETIRING
+    top.step({0: model.report_word(Kind.TIMEOUT, 0x51, 8)})
+    top.step()
+    assert top.entries[0].state is model.EntryState.FREE
 
 
 def test_ended_entry_discards_queued_descriptors():

@@ -102,6 +102,8 @@ module cre_tracker_rail #(
   logic        kind_fail;
   logic        kind_release;
   logic        kind_drop;
+  logic        kind_open;
+  logic        kind_close;
 
   assign rpt_collective = rpt_data[15:0];
   assign kind = rpt_data[19:16];
@@ -110,15 +112,20 @@ module cre_tracker_rail #(
   assign kind_fail = kind >= 4'd1 && kind <= 4'd3;
   assign kind_release = rpt_owned && kind <= 4'd2;
   assign kind_drop = kind >= 4'd8 && kind <= 4'd12;
+  assign kind_open = kind == 4'd4;
+  assign kind_close = kind == 4'd5 || (!rpt_owned && kind <= 4'd2);
 
   // Match the report against taken entries
   logic [COLLECTIVES-1:0] match;
   logic                   matched;
   logic                   unmatched;
+  logic [ENTRY_BITS-1:0]  matched_entry;
 
   always_comb begin
+    matched_entry = '0;
     for (int e = 0; e < COLLECTIVES; e++) begin
       match[e] = rpt_valid && kind_entry && taken[e] && collective[e] == rpt_collective;
+      matched_entry = matched_entry | (match[e] ? ENTRY_BITS'(e) : '0);
     end
   end
 
@@ -229,11 +236,122 @@ module cre_tracker_rail #(
     end
   end
 
+  // Count the slots that contributions opened and no descriptor has joined
+  // Peers can open a chunk's slot before its collective takes an entry, so
+  // these slots are counted by identifier, in one row for each identifier,
+  // and a row is tied to the entry that holds its identifier. Eight rows
+  // suffice, because each row counts at least one of the eight slots.
+  logic       open_start;
+  logic       open_end;
+  logic       take_same;
+  logic [7:0] row_used;
+  logic [7:0] row_hit;
+  logic [7:0] row_take;
+  logic [7:0] row_new;
+  logic       row_found;
+  logic [2:0] row_free;
+
+  logic [7:0][15:0]           row_collective;
+  logic [7:0][3:0]            row_slots;
+  logic [7:0]                 row_tied;
+  logic [7:0][ENTRY_BITS-1:0] row_entry;
+
+  assign open_start = rpt_valid && kind_open;
+  assign open_end = rpt_valid && kind_close;
+  assign take_same = take_valid && take_collective == rpt_collective;
+
+  always_comb begin
+    row_free = 3'd0;
+    for (int r = 7; r >= 0; r--) begin
+      if (!row_used[r]) begin
+        row_free = 3'(r);
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      row_hit[r] = row_used[r] && row_collective[r] == rpt_collective;
+      row_take[r] = row_used[r] && take_valid && row_collective[r] == take_collective;
+    end
+  end
+
+  assign row_found = |row_hit;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      row_new[r] = open_start && !row_found && row_free == 3'(r);
+    end
+  end
+
+  // Start a row on the first open of an identifier, and end it with its last slot
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      row_used <= '0;
+    end else begin
+      for (int r = 0; r < 8; r++) begin
+        if (row_new[r]) begin
+          row_used[r] <= 1'b1;
+        end else if (open_end && row_hit[r] && row_slots[r] == 4'd1) begin
+          row_used[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < 8; r++) begin
+      if (row_new[r]) begin
+        row_collective[r] <= rpt_collective;
+        row_slots[r] <= 4'd1;
+      end else if (open_start && row_hit[r]) begin
+        row_slots[r] <= row_slots[r] + 4'd1;
+      end else if (open_end && row_hit[r]) begin
+        row_slots[r] <= row_slots[r] - 4'd1;
+      end
+    end
+  end
+
+  // Tie a row to the entry that takes its identifier, and untie it when that
+  // entry is taken for another identifier. A take in the open's own cycle is
+  // not yet in the entry copies, so the take is compared directly.
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < 8; r++) begin
+      if (row_new[r]) begin
+        row_tied[r] <= matched || take_same;
+        row_entry[r] <= matched ? matched_entry : take_entry;
+      end else if (row_take[r]) begin
+        row_tied[r] <= 1'b1;
+        row_entry[r] <= take_entry;
+      end else if (take_valid && row_entry[r] == take_entry) begin
+        row_tied[r] <= 1'b0;
+      end
+    end
+  end
+
+  // Register each entry's flag, so the path to the centre starts at a flop
+  logic [COLLECTIVES-1:0] opened_now;
+  logic [COLLECTIVES-1:0] opened_held;
+
+  always_comb begin
+    for (int e = 0; e < COLLECTIVES; e++) begin
+      opened_now[e] = 1'b0;
+      for (int r = 0; r < 8; r++) begin
+        opened_now[e] = opened_now[e] || (row_used[r] && row_tied[r] && row_entry[r] == ENTRY_BITS'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      opened_held <= '0;
+    end else begin
+      opened_held <= opened_now;
+    end
+  end
+
   // Flag entries for the centre, keeping a held take due
   always_comb begin
     for (int e = 0; e < COLLECTIVES; e++) begin
       due[e] = counted[e] || (load_waiting && waiting_entry == ENTRY_BITS'(e));
-      held_zero[e] = held_count[e] == 5'd0;
+      held_zero[e] = held_count[e] == 5'd0 && !opened_held[e];
     end
   end
 
@@ -332,6 +450,25 @@ module cre_tracker_rail #(
     if (rst_n) begin
       for (int e = 0; e < COLLECTIVES; e++) begin
         assert (!(held_up[e] || held_down[e] != 2'd0) || !held_sum[e][5]);
+      end
+    end
+  end
+
+  // Every join and every release without the owned bit follows the open of
+  // its slot, so a closing report always finds its row, and an open never
+  // finds every row in use. They hold from the first reset on, like the
+  // report queue's checks. The flag exists only for the checks, and
+  // synthesis drops it.
+  bit rows_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      rows_armed <= 1'b1;
+    end else if (rows_armed) begin
+      assert (!open_start || row_found || row_used != 8'hFF);
+      assert (!open_end || row_found);
+      for (int r = 0; r < 8; r++) begin
+        assert (!(open_start && row_hit[r]) || row_slots[r] < 4'd8);
       end
     end
   end
