@@ -267,8 +267,9 @@ with them.
      - An entry that ends keeps its identifier while any slot or queued
        descriptor on any rail still carries it. The tracker counts these
        from the queue pushes and the ``open``, ``join`` and terminal
-       reports.
-     - Top bench run ``identifier``.
+       reports, and counts the slots that contributions opened by
+       identifier.
+     - Top bench runs ``identifier`` and ``late_peer``.
 
 Protocol models
 ---------------

@@ -284,13 +284,15 @@ peer's header alone never decides when a chunk is whole. If the count is
 reached first, the slot stays collecting, with its timer running, until the
 descriptor joins it or it times out.
 
-Complete slots drain one at a time, in the order in which they became
-complete. The drain reads the 64 lines through the bank's read port in cycles
-in which no beat reads that bank. A drain can therefore wait while the other
-slot of the same bank takes every read. The drained chunk leaves on ``tx`` as
-64 beats, line ``k`` on beat ``k``, with ``tx_sop`` on beat 0 and ``tx_eop``
-on beat 63. On every beat, ``tx_header`` carries the slot's key,
-contributions and format, reserved bits at 0 and a fresh CRC.
+Complete slots drain in the order in which they became complete. The drain
+reads the 64 lines through the bank's read port in cycles in which no beat
+reads that bank. A drain can therefore wait while the other slot of the same
+bank takes every read. The drain reads the next complete slot's lines from the
+cycle after the last read of the current one, so with ``tx_ready`` at 1 beat 0
+of the next frame can follow beat 63 on the next cycle. The drained chunk
+leaves on ``tx`` as 64 beats, line ``k`` on beat ``k``, with ``tx_sop`` on
+beat 0 and ``tx_eop`` on beat 63. On every beat, ``tx_header`` carries the
+slot's key, contributions and format, reserved bits at 0 and a fresh CRC.
 
 The slot is freed on the edge after the one that takes beat 63, and it sends
 ``done`` (kind 0). Classification comes one cycle after ``rx`` takes a beat
@@ -514,10 +516,12 @@ The tracker has ``COLLECTIVES`` entries. An entry is free, active, ended or
 retiring. A reduce descriptor takes an entry, which then holds the
 identifier, the length, and for each rail the number of chunks still due and
 the held count. The held count of a rail is the number of the collective's
-descriptors on that rail that are queued or have reached a slot that is still
-taken. It rises when the segmenter queues a descriptor, and it falls when the
-queue discards one or when a report of kind 0, 1 or 2 with the owned bit
-comes back.
+descriptors on that rail that are queued or own a slot, plus the number of
+slots on the rail that contributions with the collective's identifier opened
+and no descriptor has joined. Slots opened before the entry was taken count
+too. The held count rises when the segmenter queues a descriptor and on an
+``open`` report, and it falls when the queue discards a descriptor, on a
+``join`` report and on every report of kind 0, 1 or 2.
 
 Reports are matched to a taken entry by collective identifier, one report
 from every rail in every cycle.
@@ -526,11 +530,12 @@ from every rail in every cycle.
 kind              effect on the matching entry
 ================  ============================================================
 done              one chunk fewer due on the rail, and the held count one
-                  fewer if owned
-timeout, failed   the held count one fewer if owned, and an active entry ends
-                  with ``failed``
+                  fewer
+timeout, failed   the held count one fewer, and an active entry ends with
+                  ``failed``
 stall             an active entry ends with ``failed``
-open, join        none
+open              the held count one more
+join              the held count one fewer
 drops             none (they are counted for the rail only)
 ================  ============================================================
 
@@ -538,30 +543,31 @@ An active entry with no chunk due on any rail ends with a clean record. A
 report of kind 0 to 5 that matches no taken entry is counted as unmatched and
 dropped.
 
-Each rail has one silence timer. It counts ``core_clk`` cycles while an
-active entry has chunks due on the rail, restarts at 0 on any report from the
-rail, and stays at 0 while no active entry has chunks due there. A new
-collective that takes an entry after an idle time therefore gets the full
-timeout. When the timer reaches the rail timeout, every active entry with
-chunks due on that rail ends with ``silent`` and the rail's bit in the silent
-mask, and the timer starts again at 0. A new ``RAIL_TIMEOUT`` applies from each
-rail timer's next restart.
+Each rail has one silence timer. It counts ``core_clk`` cycles while an active
+entry has chunks due on the rail, restarts at 0 on any report from the rail,
+and stays at 0 while no active entry has chunks due there. A new collective
+that takes an entry after an idle time therefore gets the full timeout. When
+the timer reaches the rail timeout, every active entry with chunks due on that
+rail ends with ``silent`` and the rail's bit in the silent mask, and the timer
+starts again at 0. A new ``RAIL_TIMEOUT`` applies from each rail timer's next
+restart.
 
-An ended entry emits its completion record. Once the record has been taken,
-an entry that ended clean is free, and one that ended with ``silent`` or
+An ended entry emits its completion record. Once the record has been taken, an
+entry that ended clean is free, and one that ended with ``silent`` or
 ``failed`` is retiring. A retiring entry keeps its identifier, and a
 descriptor that reuses it gets a ``busy`` record. The entry ages in periods of
 ``SLOT_TIMEOUT[15:5]`` + 1 cycles from the cycle in which its record is taken.
 It becomes free once its held count is 0 on every rail and 32 to 33 such
 periods have passed, which is more than ``SLOT_TIMEOUT`` cycles and at most
-331 cycles with ``SLOT_TIMEOUT`` at 300. This ensures that a stalled chunk of an
-ended collective can never count towards a new collective with the same
-identifier. It also ensures that a slot that peers opened without its
-descriptor has timed out by then, unless peers still send to it.
+331 cycles with ``SLOT_TIMEOUT`` at 300. No slot carries the identifier when
+the entry is free, so a stalled chunk or a late contribution of an ended
+collective can never count towards a new collective with the same identifier.
 
 Software must not reuse an identifier while peers can still send
-contributions for it. A contribution that arrives after its collective is
-free opens a slot that times out, and its reports are unmatched.
+contributions for it. A contribution that arrives after its collective's
+entry is free opens a slot that keeps the key until the slot times out. An
+identifier must therefore not be reused until ``SLOT_TIMEOUT`` cycles after
+the last such contribution can have arrived.
 
 Records go out one a cycle. When several are ready in one cycle, the
 segmenter's immediate records go first, and the tracker's follow in order of

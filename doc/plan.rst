@@ -95,12 +95,15 @@ takes the slot at once could be forwarded a sum of the old one.
 Slots, drain and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Slot ``s`` lives in bank ``s[2:1]``, so the two slots of a bank share its
-read port. The drain reads the 64 lines of a complete slot in cycles in which
-no beat reads that bank, into a four-entry transmit FIFO. Four entries cover
-the two-cycle read latency at full rate. The slot chooser prefers a bank whose
-two slots are both free, which keeps a drain and the accumulation of the next
-chunk on different banks in steady traffic.
+Slot ``s`` lives in bank ``s[2:1]``, so the two slots of a bank share its read
+port. The drain reads the 64 lines of a complete slot in cycles in which no
+beat reads that bank, into a four-entry transmit FIFO. Four entries cover the
+two-cycle read latency at full rate. The drain holds two started frames, each
+with its slot and header, and reads the next frame's lines from the cycle
+after the current frame's last read, so frames leave back to back at one beat
+a cycle with any number of contributions. The slot chooser prefers a bank
+whose two slots are both free, which keeps a drain and the accumulation of the
+next chunk on different banks in steady traffic.
 
 The drain takes its ``done`` and ``stall`` events from two flops that the
 ``tx`` handshake sets, so the slot is freed one edge after beat 63 is taken.
@@ -151,8 +154,11 @@ An entry that ends with an error keeps its identifier while any slot or
 queued descriptor still carries it. The held count of each rail rises when a
 descriptor is queued and when a contribution opens a slot, and falls when a
 queued descriptor is discarded, when a descriptor joins an open slot and when
-a slot is freed. A stalled chunk of an ended collective therefore can never
-count towards a new collective with the same identifier.
+a slot is freed. A peer can open a chunk's slot before its collective takes
+an entry, so each rail counts the opened slots by identifier, in eight rows
+tied to the entries that hold their identifiers. A stalled chunk or a late
+contribution of an ended collective therefore can never count towards a new
+collective with the same identifier.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -189,9 +195,12 @@ clock          ``func``         ``shift``        domain
 ``apb_clk``    10 ns            10 ns            APB protocol logic
 =============  ===============  ===============  =============================
 
-The two clocks are asynchronous. ``shift`` holds ``scan_en`` at 1 and shifts
-at 100 MHz. Scan uses multiplexed scan flops and the kit's integrated clock
-gate, whose test enable is tied to ``scan_en``.
+The two clocks are asynchronous. In ``shift`` both run at 100 MHz from the
+tester, which holds ``scan_en`` at 1 while shifting and at 0 for the capture
+edge. The mode leaves ``scan_en`` free, so its paths to every scan enable are
+timed at the shift period, while ``func`` holds it at 0. Scan uses multiplexed
+scan flops and the kit's integrated clock gate, whose test enable is tied to
+``scan_en``.
 
 Clock tree
 ~~~~~~~~~~
