@@ -1749,6 +1749,7 @@ module cre_slice_tb;
     int frames;
     int accepted;
     int descriptors;
+    int stalls;
 
     apply_reset(4, 300);
     tx_ready_percent = 100;
@@ -1764,6 +1765,26 @@ module cre_slice_tb;
     wait_quiet(2000, "stalled drain");
     if (model.report_counts[KindStall] != 1)
       fail($sformatf("%0d stall reports, expected 1", model.report_counts[KindStall]));
+
+    // The second frame starts while the first is held, and is held in turn
+    phase("tx_ready low in each of two back-to-back frames");
+    stalls = model.report_counts[KindStall];
+    frames = model.frames_done;
+    base = cycle + 8;
+    for (int i = 0; i < 2; i++) begin
+      header = make_header(16'h5006, 16'(i), 8'd1, i % 2);
+      send_descriptor(descriptor_for(header));
+      plan_contribution(2'(i), header, base + 64 * i, 1);
+    end
+    tx_stall_after_beats = 20;
+    tx_stall_cycles = 600;
+    commit_schedule();
+    while (model.frames_done == frames)
+      @(posedge core_clk);
+    tx_stall_after_beats = 20;
+    wait_quiet(2000, "two stalled frames");
+    if (model.report_counts[KindStall] - stalls != 2)
+      fail($sformatf("%0d stall reports for two held frames, expected 2", model.report_counts[KindStall] - stalls));
 
     // tx_ready and cd_out_ready toggling
     phase("random tx_ready and cd_out_ready");
