@@ -642,7 +642,7 @@ module cre_slice_tb;
     rx_accept_cycles.delete();
 
     phase("traffic at full rate");
-    while (rx_queue.size() != 0 && rx_queue[0].not_before > cycle)
+    while (cycle < base)
       @(posedge core_clk);
     require_rx_ready = 1;
     wait_rx_drained(20000, "workload");
