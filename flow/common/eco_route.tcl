@@ -229,6 +229,24 @@ if {$macro_hold ne ""} {
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
 }
+
+# Hold in the shift mode, which leaves scan_en free, so that its paths to the
+# scan enables get their repair. Reading the shift constraints over the
+# functional ones keeps the functional case analysis, so it is lifted here.
+if {[env_var_exists_and_non_empty SHIFT_SDC]} {
+  read_sdc $::env(SHIFT_SDC)
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+  set_propagated_clock [all_clocks]
+  utl::info FLW 969 [format "ECO: shift hold %.1f ps" [sta::worst_slack -min]]
+  if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
+  }
+  read_sdc $::env(RESULTS_DIR)/5_route.sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Setup by sizing only
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose

@@ -98,7 +98,7 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)eco.tcl
 export ECO_REPAIR_DESIGN = 1
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
-# Output ports over 80 ps on the ECO's extraction get a port buffer.
-# rpt_data[28] read 91.0 ps after the ECO's reroute and 104.3 ps at
-# sign-off (cre_slice-route-5).
-export ECO_SLEW_TARGET = 80
+# Output ports over 60 ps on the ECO's extraction get a port buffer. A port
+# under 80 ps before the ECO's reroute read 91.8 ps after it and 112.3 ps at
+# sign-off (rpt_data[26], first ECO of cre_slice-route-7).
+export ECO_SLEW_TARGET = 60
