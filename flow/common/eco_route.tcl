@@ -230,21 +230,20 @@ if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
 }
 
-# Hold in the shift mode, which leaves scan_en free, so that its paths to the
-# scan enables get their repair. Reading the shift constraints over the
-# functional ones keeps the functional case analysis, so it is lifted here.
-if {[env_var_exists_and_non_empty SHIFT_SDC]} {
-  read_sdc $::env(SHIFT_SDC)
-  if {[llength $scan_enable]} {
-    unset_case_analysis $scan_enable
-  }
-  set_propagated_clock [all_clocks]
-  utl::info FLW 969 [format "ECO: shift hold %.1f ps" [sta::worst_slack -min]]
+# Hold of the paths from scan_en to the scan enables, which only the shift
+# mode times. The functional constraints give scan_en the same minimum delay
+# and hold uncertainty, so lifting their case analysis times the same hold
+# checks. The shift constraints are not read here, because their port delays
+# are keyed to another reference pin than the routed ones and would stay
+# beside them. The setup of these paths belongs to the shift period, so it is
+# not protected.
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+  utl::info FLW 969 [format "ECO: hold with scan_en free %.1f ps" [sta::worst_slack -min]]
   if {[sta::worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20 -verbose
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20 -verbose
   }
-  read_sdc $::env(RESULTS_DIR)/5_route.sdc
-  set_propagated_clock [all_clocks]
+  set_case_analysis 0 $scan_enable
 }
 
 # Setup by sizing only
