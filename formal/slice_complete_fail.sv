@@ -109,6 +109,19 @@ module cre_slice_complete_fail (
     end
   end
 
+  // List the drain's open frames in send order
+  logic       frame_open [2];
+  logic       frame_index [2];
+  logic [2:0] open_slot [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      frame_open[i] = 2'(i) < u_drain.frames_open;
+      frame_index[i] = u_drain.frame_sent ^ 1'(i);
+      open_slot[i] = u_drain.frame_slot[frame_index[i]];
+    end
+  end
+
   // Check the drain queue against the completed slots
   always_comb begin
     if (started && rst_n) begin
@@ -126,33 +139,48 @@ module cre_slice_complete_fail (
       end
       for (int s = 0; s < 8; s++) begin
         if (slot_state[s] == DRAINING) begin
-          assert (u_drain.active && u_drain.frame_slot == 3'(s));
+          assert ((frame_open[0] && open_slot[0] == 3'(s)) || (frame_open[1] && open_slot[1] == 3'(s)));
         end
       end
     end
   end
 
-  // Check the drain's transmit buffer
-  // The beat count wraps to 0 when beat 63 is taken, and the slot stays
-  // draining until the registered done in the next cycle, so the beats of
-  // the frame are counted in seven bits.
+  // Check the drain's frames and transmit buffer
+  // A frame stays open until the registered done in the cycle after its
+  // last beat, when the wrapped beat count is already 0 again, so the beats
+  // of the frame are counted in seven bits. The next frame's reads may start
+  // once the current frame's last line is read, and its lines then count 64
+  // above those of the current frame.
   logic [6:0] frame_beats;
+  logic [6:0] lines_issued;
 
   assign frame_beats = {u_drain.last_taken, u_drain.sent};
+  assign lines_issued = 7'(u_drain.lines_read) + ((u_drain.frames_open != u_drain.frames_unread) ? 7'd64 : 7'd0);
 
   always_comb begin
     if (started && rst_n) begin
-      if (u_drain.active) begin
-        assert (slot_state[u_drain.frame_slot] == DRAINING);
-        assert (frame_beats + 7'(u_drain.buffer_count) + 7'(u_drain.read_pending) == u_drain.lines_read);
-        if (u_drain.last_taken) begin
-          assert (u_drain.sent == 6'd0 && u_drain.buffer_count == 3'd0);
+      assert (u_drain.frames_open <= 2'd2);
+      assert (u_drain.frames_unread <= u_drain.frames_open && u_drain.frames_open <= u_drain.frames_unread + 2'd1);
+      assert (u_drain.frame_write == (u_drain.frame_sent ^ u_drain.frames_open[0]));
+      assert (u_drain.frame_write == (u_drain.frame_read ^ u_drain.frames_unread[0]));
+      for (int i = 0; i < 2; i++) begin
+        if (frame_open[i]) begin
+          assert (slot_state[open_slot[i]] == DRAINING);
         end
-      end else begin
-        assert (u_drain.buffer_count == 3'd0 && !u_drain.read_pending && u_drain.sent == 6'd0);
-        assert (!u_drain.last_taken && !u_drain.held);
       end
-      assert (u_drain.lines_read <= 7'd64);
+      if (frame_open[1]) begin
+        assert (open_slot[0] != open_slot[1]);
+      end
+      if (u_drain.last_taken) begin
+        assert (u_drain.sent == 6'd0);
+      end
+      if (u_drain.frames_unread == 2'd0) begin
+        assert (u_drain.lines_read == 6'd0);
+      end
+      if (u_drain.held) begin
+        assert (u_drain.buffer_count != 3'd0);
+      end
+      assert (frame_beats + 7'(u_drain.buffer_count) + 7'(u_drain.read_pending) == lines_issued);
       assert (4'(u_drain.buffer_count) + 4'(u_drain.read_pending) <= 4'd4);
     end
   end

@@ -131,6 +131,19 @@ module cre_slice_owner (
     end
   end
 
+  // List the drain's open frames in send order
+  logic       frame_open [2];
+  logic       frame_index [2];
+  logic [2:0] open_slot [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      frame_open[i] = 2'(i) < u_drain.frames_open;
+      frame_index[i] = u_drain.frame_sent ^ 1'(i);
+      open_slot[i] = u_drain.frame_slot[frame_index[i]];
+    end
+  end
+
   // Check the ownership counts
   always_comb begin
     if (started && rst_n) begin
@@ -151,8 +164,10 @@ module cre_slice_owner (
           assert (u_slot_table.owned[s]);
         end
       end
-      if (u_drain.active) begin
-        assert (u_drain.tx_header[31:0] == u_slot_table.slot_key[u_drain.frame_slot]);
+      for (int i = 0; i < 2; i++) begin
+        if (frame_open[i]) begin
+          assert (u_drain.frame_header[frame_index[i]][31:0] == u_slot_table.slot_key[open_slot[i]]);
+        end
       end
     end
   end
@@ -167,20 +182,22 @@ module cre_slice_owner (
 
   // Check the spacing of done reports
   // A done report leaves the queue within eight cycles, and the drain needs
-  // 64 beats before its next one.
+  // 64 beats before its next one. The next frame's first beat can be taken
+  // in the cycle that queues the done report, so one beat may already be
+  // counted when the report enters the queue.
   always_comb begin
     if (started && rst_n) begin
       for (int i = 0; i < 8; i++) begin
         if (report_live[i] && u_report_queue.entry[i][19:16] == 4'd0) begin
           assert (u_report_queue.entry[i][31]);
-          assert (frame_beats + 7'(report_age[i]) <= 7'd7);
+          assert (frame_beats + 7'(report_age[i]) <= 7'd8);
         end
       end
       if (rpt_valid && rpt_data[19:16] == 4'd0) begin
-        assert (frame_beats <= 7'd8);
+        assert (frame_beats <= 7'd9);
       end
       if (last_done) begin
-        assert (frame_beats <= 7'd9);
+        assert (frame_beats <= 7'd10);
       end
     end
   end
@@ -230,26 +247,43 @@ module cre_slice_owner (
       end
       for (int s = 0; s < 8; s++) begin
         if (slot_state[s] == DRAINING) begin
-          assert (u_drain.active && u_drain.frame_slot == 3'(s));
+          assert ((frame_open[0] && open_slot[0] == 3'(s)) || (frame_open[1] && open_slot[1] == 3'(s)));
         end
       end
     end
   end
 
-  // Check the drain's transmit buffer
+  // Check the drain's frames and transmit buffer
+  // The next frame's reads may start once the current frame's last line is
+  // read, and its lines then count 64 above those of the current frame.
+  logic [6:0] lines_issued;
+
+  assign lines_issued = 7'(u_drain.lines_read) + ((u_drain.frames_open != u_drain.frames_unread) ? 7'd64 : 7'd0);
+
   always_comb begin
     if (started && rst_n) begin
-      if (u_drain.active) begin
-        assert (slot_state[u_drain.frame_slot] == DRAINING);
-        assert (frame_beats + 7'(u_drain.buffer_count) + 7'(u_drain.read_pending) == u_drain.lines_read);
-        if (u_drain.last_taken) begin
-          assert (u_drain.sent == 6'd0 && u_drain.buffer_count == 3'd0);
+      assert (u_drain.frames_open <= 2'd2);
+      assert (u_drain.frames_unread <= u_drain.frames_open && u_drain.frames_open <= u_drain.frames_unread + 2'd1);
+      assert (u_drain.frame_write == (u_drain.frame_sent ^ u_drain.frames_open[0]));
+      assert (u_drain.frame_write == (u_drain.frame_read ^ u_drain.frames_unread[0]));
+      for (int i = 0; i < 2; i++) begin
+        if (frame_open[i]) begin
+          assert (slot_state[open_slot[i]] == DRAINING);
         end
-      end else begin
-        assert (u_drain.buffer_count == 3'd0 && !u_drain.read_pending && u_drain.sent == 6'd0);
-        assert (!u_drain.last_taken && !u_drain.held);
       end
-      assert (u_drain.lines_read <= 7'd64);
+      if (frame_open[1]) begin
+        assert (open_slot[0] != open_slot[1]);
+      end
+      if (u_drain.last_taken) begin
+        assert (u_drain.sent == 6'd0);
+      end
+      if (u_drain.frames_unread == 2'd0) begin
+        assert (u_drain.lines_read == 6'd0);
+      end
+      if (u_drain.held) begin
+        assert (u_drain.buffer_count != 3'd0);
+      end
+      assert (frame_beats + 7'(u_drain.buffer_count) + 7'(u_drain.read_pending) == lines_issued);
       assert (4'(u_drain.buffer_count) + 4'(u_drain.read_pending) <= 4'd4);
     end
   end
