@@ -28,7 +28,9 @@ proc repair_scan_hold {} {
   utl::info FLW 1001 [format "Scan data hold before repair: %.1f ps" [sta::worst_slack -min]]
   repair_timing -hold -hold_margin $margin -verbose
 
-  # Shift mode, then the functional constraints back
+  # Shift mode, then the functional constraints back. The functional case
+  # analysis on scan_en stays in force, so scan_en's own hold is left to the
+  # ECO stage.
   if {[env_var_exists_and_non_empty SHIFT_SDC]} {
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
