@@ -97,10 +97,13 @@ module cre_drain (
     .crc  (start_crc)
   );
 
+  // Store the CRC and the fields only. The reserved bits are sent as 0 from
+  // no register, which keeps unset header flops out of the RTL.
   always_ff @(posedge core_clk) begin
     if (start_valid) begin
       frame_slot[frame_write] <= start_slot;
-      frame_header[frame_write] <= {start_crc, 15'd0, start_fields};
+      frame_header[frame_write][63:56] <= start_crc;
+      frame_header[frame_write][40:0] <= start_fields;
     end
   end
 
@@ -122,7 +125,8 @@ module cre_drain (
 
   // Switch tx_header on the edge that takes the last beat. The frame pointer
   // itself moves one edge later, so that tx_ready reaches no more registers.
-  assign tx_header = frame_header[frame_sent ^ last_taken];
+  assign tx_header = {frame_header[frame_sent ^ last_taken][63:56], 15'd0,
+                      frame_header[frame_sent ^ last_taken][40:0]};
 
   // Issue reads
   // Count reads in flight as taken, so every read has a buffer entry.
