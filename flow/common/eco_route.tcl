@@ -19,6 +19,7 @@ set hold_margin [expr {[eco_setting ECO_HOLD_MARGIN 8]}]
 set setup_margin [expr {[eco_setting ECO_SETUP_MARGIN 5]}]
 set hold_setup_margin [expr {[eco_setting ECO_HOLD_SETUP_MARGIN $setup_margin]}]
 set port_buffer [eco_setting ECO_PORT_BUFFER BUFx6f_ASAP7_75t_L]
+set port_buffer_reach [eco_setting ECO_PORT_BUFFER_REACH_UM 0]
 
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
@@ -178,8 +179,19 @@ foreach miss $port_misses {
   [$buffer findITerm Y] connect $wire
   set box [$bterm getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Place the buffer halfway to a far driver, so that neither wire is long
+  set driver [$net getFirstOutput]
+  if {$port_buffer_reach > 0 && $driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_buffer_reach * $dbu} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $dbu)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   utl::info FLW 971 "ECO: $port ([format %.1f [lindex $miss 1]] ps) gets [$buffer getName]"

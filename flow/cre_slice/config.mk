@@ -102,3 +102,7 @@ export ECO_CAP_MARGIN = 10
 # under 80 ps before the ECO's reroute read 91.8 ps after it and 112.3 ps at
 # sign-off (rpt_data[26], first ECO of cre_slice-route-7).
 export ECO_SLEW_TARGET = 60
+# A port buffer whose driver is over 40 um away goes halfway to the driver.
+# At the port, rpt_data[10]'s buffer left 80 um of wire on a BUFx3 in front
+# of it, 108.1 ps at sign-off (cre_slice-route-7 before its last ECO).
+export ECO_PORT_BUFFER_REACH_UM = 40
