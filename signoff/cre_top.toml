@@ -62,13 +62,13 @@ reason = "the scan chains are stitched in the layout, and the RTL ties scan_out 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "core reset port into u_core_reset_sync (core_clk) and u_core_apb_reset_sync (apb_clk)"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "APB reset port into u_apb_reset_sync"
 
 # APB access handshake
