@@ -14,12 +14,11 @@ collective-reduction engine*, and the structure behind it in
 *Collective-reduction engine: specification and plan*.
 
 The outline and pin figures come from the slice's run cre_slice-route-5 and
-the top's run cre_top-route-8. Release run 2 rebuilt both levels with the
-same outline and pins (cre_slice-route-6 and cre_top-route-10), and the
-clock, power and IR figures come from that run. Both
-levels pass the sign-off command on release run 2, and so do the project's
-own checks across the hierarchy, except the check of trunk clock layers
-(see Open items).
+the top's run cre_top-route-8. The layouts that you receive,
+cre_slice-route-7 and cre_top-route-11, keep the same outline and pins, and
+the clock, power and IR figures come from them. Both levels pass the
+sign-off command, and so do the project's own checks across the hierarchy,
+except those listed under Open items.
 
 Outline
 -------
@@ -78,7 +77,7 @@ rail    instance                x, um           y, um             ``core_clk``
 .. figure:: ../runs/cre_top-final.png
    :width: 100%
 
-   The routed top after the ECO stage (cre_top-route-10), rail 0 at the left.
+   The routed top after the ECO stage (cre_top-route-11), rail 0 at the left.
 
 Signal pins
 -----------
@@ -178,38 +177,38 @@ register or macro clock pin, from the pin, with the derates.
 =====================================  =======  =======  =======  ==================
 figure, ps                             SS       TT       FF       run
 =====================================  =======  =======  =======  ==================
-``core_clk`` insertion, latest sink    569.4    434.2    367.2    own check
+``core_clk`` insertion, latest sink    535.5    421.0    356.0    own check
                                                                   ``make
                                                                   sta-clocks``,
-                                                                  release run 2
-``core_clk``, earliest sink (a top     472.6    364.6    303.2    same
+                                                                  cre_top-route-11
+``core_clk``, earliest sink (a top     445.1    343.1    285.6    same
 register)
-``core_clk``, latest top register      569.4    434.2    358.8    same
-``core_clk`` skew across the           96.8     69.7     64.1     same
+``core_clk``, latest top register      519.2    396.0    330.0    same
+``core_clk`` skew across the           90.4     77.9     70.4     same
 hierarchy
-``apb_clk`` insertion, latest and      99.8,    72.1,    57.2,    same
-earliest sink                          86.3     63.4     50.7
-``core_clk`` mean arrival at the       463.9    358.1    297.9    sign-off,
-top's registers (the port budgets'                                cre_top-route-10
+``apb_clk`` insertion, latest and      100.0,   72.3,    58.0,    same
+earliest sink                          88.3     65.0     52.1
+``core_clk`` mean arrival at the       438.4    338.6    282.3    sign-off,
+top's registers (the port budgets'                                cre_top-route-11
 reference)
-``apb_clk`` mean arrival at its        84.0     62.1     49.9     sign-off,
-registers                                                         cre_top-route-10
-slice clock latency from its own pin   237.4                      sign-off,
-(mean arrival)                                                    cre_slice-route-6
+``apb_clk`` mean arrival at its        84.2     62.3     50.1     sign-off,
+registers                                                         cre_top-route-11
+slice clock latency from its own pin   225.7                      sign-off,
+(mean arrival)                                                    cre_slice-route-7
 =====================================  =======  =======  =======  ==================
 
 The sign-off mean lies midway between the early and late arrival, so it
 reads lower than the own check's late figures. Sign-off's port skew of the
-top, the spread of the port registers about the mean, is 33.0 ps
-(cre_top-route-10).
+top, the spread of the port registers about the mean, is 31.6 ps
+(cre_top-route-11).
 
 The limits across the hierarchy are 600 ps of insertion, 100 ps of skew and 60
-ps of clock transition. The insertion, the skew and every clock pin's
-transition (at most 57.3 ps at SS) are within them. The latest sink at SS is
-the top's scan lock-up element ``scan_lockup_3``, 23.9 ps after the next top
-register. Without it the skew at SS would be 76.5 ps. The slices' registers and
-macros arrive 496.4 ps to 549.1 ps at SS, within the range of the top's
-registers.
+ps of clock transition. The insertion and the skew are within them. Two clock
+pins on rail 5's branch of the trunk read over the transition limit at SS,
+the input of slice 5's pin buffer at 61.8 ps and of ``clkbuf_rail_5`` at
+61.2 ps (see Open items). The slices' registers and macros arrive 474.3 ps to
+535.5 ps at SS, slice 5 latest, and the top's registers 445.1 ps to
+519.2 ps.
 
 Port budgets
 ------------
@@ -243,7 +242,7 @@ a port path within 5% of the period (62.5 ps) of that mean.
      - ``core_clk``
      - 680 ps
      - 0
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - func
      - ``core_clk``
      - 680 ps
@@ -273,11 +272,19 @@ output with 5 fF. They limit transitions to 100 ps on data and 60 ps on
 clocks, at the pins too. If your driver is weaker or your load larger, time
 the engine's ports with your own values.
 
-The sign-off of the functional mode holds ``scan_en`` at 0. The flow gives
-the paths from ``scan_en`` four ``core_clk`` cycles in the functional mode,
-so after a change of ``scan_en`` at the pin you must allow 5 ns before the
-first clock edge that has to see it. The shift mode times ``scan_en`` and
-the scan data at 10 ns.
+The functional mode holds ``scan_en`` at 0, so no path starts from it there.
+The shift mode leaves it free and times its paths to every scan enable, the
+``SE`` pins of the scan flops and clock gates, at the 10 ns shift period
+against the 4.5 ns budget of the table. Each level's sign-off meets that
+budget at its own ``scan_en`` pin. Read flat (own check ``make sta-flat`` on
+cre_slice-route-7 with cre_top-route-11), the paths reach all 51,709 scan
+enables of the engine. Hold passes at every corner (42.0 ps at FF), and
+setup passes at TT (594.4 ps) and FF (1,671.5 ps), but at SS it misses by
+1,303.3 ps in the west slices, where the path runs through 194 buffers in
+series. At SS a change of ``scan_en`` at the pin must therefore be stable
+3.2 ns after a ``core_clk`` edge, 6.8 ns before the edge that has to see it,
+until the tree is rebuilt (see Open items). The engine does not time a
+faster change, so a capture at the functional clock rate is not supported.
 
 Power
 -----
@@ -331,8 +338,8 @@ feed in the analysis                   three points on each M9 strap of the
 
 The points are written into ``signoff/cre_top.bumps.toml`` by
 ``make top-bumps`` from each floorplan, and the table gives the map of
-cre_top-route-8, which release runs 1 and 2 wrote again unchanged for
-cre_top-route-9 and cre_top-route-10.
+cre_top-route-8, which release runs 1 and 2 and cre_top-route-11 wrote again
+unchanged.
 
 IR drop
 ~~~~~~~
@@ -346,22 +353,22 @@ at the slice pins and the slice's figure starts there.
 ===========  =================  ==================  =========================
 level        limit              measured            run
 ===========  =================  ==================  =========================
-slice        0.75% (5.3 mV)     VDD 0.52% (3.65     cre_slice-route-6
-                                mV), VSS 0.49%
-top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-10
+slice        0.75% (5.3 mV)     VDD 0.51% (3.6      cre_slice-route-7
+                                mV), VSS 0.44%
+top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-11
                                 1.23% (8.6 mV)
-engine       2.5%               VDD 1.17%, VSS      sum of the two, an
-                                1.72%               upper bound
+engine       2.5%               VDD 1.16%, VSS      sum of the two, an
+                                1.67%               upper bound
 ===========  =================  ==================  =========================
 
 The shares of the two levels take the whole limit, so no share is left for
 your package, bumps and grid above the bump points. Against the measured
-figures, 1.33% of the supply remains on VDD and 0.78% on VSS (9.3 mV and
-5.5 mV). The drop above the bump points must fit in that margin, unless your
+figures, 1.34% of the supply remains on VDD and 0.83% on VSS (9.4 mV and
+5.8 mV). The drop above the bump points must fit in that margin, unless your
 chip's budget gives the engine the whole limit from the bump points.
 
-The engine draws 522.9 mW in sign-off (cre_top-route-10), of which each slice
-takes 64.4 mW (cre_slice-route-6), about 92 mA at 0.7 V. Sign-off takes the
+The engine draws 523.8 mW in sign-off (cre_top-route-11), of which each slice
+takes 64.4 mW (cre_slice-route-7), about 92 mA at 0.7 V. Sign-off takes the
 staging macros' power from their Liberty views, which gives them 51.6 mW of
 each slice's power. The specification takes each staging macro at 2 mW, so
 the drop is judged at a higher current than required.
@@ -414,8 +421,8 @@ Scan
 Scan uses multiplexed scan flops (``SDFH``) and the kit's integrated clock
 gate. ``scan_en`` is the only test control. It selects the scan input of
 every flop and enables every clock gate, and the engine has no test-mode
-pin. In the shift mode both clocks come from the tester at 100 MHz, in phase,
-with ``scan_en`` at 1.
+pin. In the shift mode both clocks come from the tester at 100 MHz, in phase.
+``scan_en`` is 1 while the chains shift and 0 for the capture edge.
 
 The top has eight chains from ``scan_in[c]`` to ``scan_out[c]``. Each chain
 enters its first slice beside the scan pins and runs through one chain of
@@ -574,8 +581,8 @@ Open items
 ----------
 
 The items below are open against the specification's limits. Each figure
-comes from release run 2 (cre_slice-route-6 with cre_top-route-10, the own
-checks of both together), unless the row names another run.
+comes from cre_slice-route-7 with cre_top-route-11 (the own checks of both
+together), unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -585,22 +592,35 @@ checks of both together), unless the row names another run.
      - figure
      - limit
      - run
+   * - setup from ``scan_en`` in the shift mode, read flat
+     - -1,303.3 ps at SS on 4,246 scan enables in the west slices, through
+       194 buffers in series. Each level's sign-off meets the 4.5 ns budget
+       at its own pin, and the slice's timing views carry no arc for
+       ``scan_en``.
+     - 0
+     - own check ``make sta-flat``
+   * - clock pin transition
+     - 61.8 ps at SS at the input of ``g_rail[5].u_slice/clkbuf_port_core_clk``
+       and 61.2 ps at ``clkbuf_rail_5``
+     - 60 ps
+     - own check ``make sta-clocks``
    * - clock trunk wire below M5
-     - slice 404.1 um on 70 nets, top 304.8 um on 146 nets, with 83.6 um and
-       186.0 um of pin access counted apart
+     - slice 372.1 um on 70 nets, top 332.9 um on 139 nets, with 97.3 um and
+       197.3 um of pin access counted apart
      - 0
      - own check ``make clock-layers``
    * - input hold under the hand-off constraints, read flat
      - -11.5 ps at FF on 80 endpoints, the worst from ``rail4_rx_data[26]``
        into ``g_rail[4].u_slice/u_rx_buffer``. The own flat check, which
        counts the port budgets from the mean over every register of the
-       engine, passes the same endpoint by 3.2 ps.
+       engine, passed the same endpoint by 3.2 ps. Not run on the current
+       layouts.
      - 0
-     - ``make handoff-check``
+     - ``make handoff-check``, release run 2
    * - engine cells
-     - 282,543 in synthesis (eight slices of 30,762 and a top of 36,447)
+     - 293,047 in synthesis (eight slices of 30,842 and a top of 46,311)
      - planned 215,000
-     - ``make cells``, 48d0d6f
+     - ``make cells``, 2ce3396
    * - mutant survivors
      - two survivors in the top's slot table, which no test can kill. Both
        are shown to be equivalent to the design by proofs (``make

@@ -30,3 +30,5 @@ cre_top-route-8,850fa03,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figure
 cre_slice-route-6,5a6df81,cre_slice,final,0.108,0.000,0.006,0,0,4836,36160,signoff figures of release run 1; slice M7 straps at 5.4 um; 12 output ports buffered in the ECO; utilization 52.44%; IR 0.52%; SIGNOFF PASS
 cre_top-route-9,5a6df81,cre_top,final,0.046,,0.001,0,0,7617,50037,signoff figures of release run 1; IR VSS 1.23%; SIGNOFF PASS; flat setup -36.1 ps, hold -18.3 ps and skew 164.1 ps fail the own checks
 cre_top-route-10,d1cc3a5,cre_top,final,0.033,,0.004,0,0,7669,50543,signoff figures of release run 2; slices of cre_slice-route-6 (rebuilt identically) with views that read their extraction back; 4 delay buffers a rail; SIGNOFF PASS; flat setup +18.4 ps and hold +2.7 ps; skew 96.8 ps at SS; trunk wire below M5 304.8 um fails
+cre_slice-route-7,d4372c9,cre_slice,final,0.035,0.000,0.007,0,0,4845,36220,signoff figures; two-frame drain and reserved header bits out of the frame entries (2ce3396); scan_en timed in shift; ECO port buffers from 60 ps and halfway to far drivers; IR 0.51%; utilization 52.50%; SIGNOFF PASS
+cre_top-route-11,1aa0ea3,cre_top,final,0.026,,0.007,0,0,9242,60436,signoff figures; slices of cre_slice-route-7; tracker counts opened slots (ac9a40d); scan_en timed in shift; 3 delay buffers a rail; SIGNOFF PASS; flat setup +7.6 ps func and -1303.3 ps shift at SS (scan_en chain); skew 90.4 ps; two clock pins at 61.8 ps; trunk wire below M5 332.9 um

@@ -14,67 +14,92 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 
 ## Status
 
-Release run 2 (`runs/release-2.rst`) rebuilt both levels from a clean clone
-of d1cc3a5 with `make signoff`. Both levels pass sign-off on it:
-`SIGNOFF PASS cre_slice` (cre_slice-route-6, 28 checks) and
-`SIGNOFF PASS cre_top` (cre_top-route-10, 29 checks). Every own check across
-the hierarchy passes except one, trunk clock wire routed below M5 at both
-levels, which stays open in `signoff/pending` with the records of three
-attempts. The requirements count a clean clock-layer report among the exit
-criteria, so the engine is not tagged 1.0. `make handoff` on the release
-build writes every hand-off view and its check passes, but read flat with
-the hand-off constraints the engine misses hold at FF by 11.5 ps on 80
-endpoints, which the own flat check, counting the port budgets from another
-reference, passes (`signoff/pending`, `handoff_port_hold`).
+Both levels were laid out anew on the RTL of 2ce3396, which mends three
+faults: back-to-back frames of one contribution a chunk left four idle
+cycles on `tx`, a reused identifier could sum a late peer's contribution of
+the failed collective before it, and no mode timed `scan_en`. The slice is
+cre_slice-route-7 and the top cre_top-route-11, built in the checkout with
+the flow of d4372c9. Both pass sign-off: `SIGNOFF PASS cre_slice`
+(28 checks) and `SIGNOFF PASS cre_top` (29 checks). The shift mode now leaves
+`scan_en` free at both levels, so each level's sign-off times its paths to
+that level's scan enables. No ECO patch or metal change was made to the layouts of release run
+2, so no such script is kept.
 
-Every figure below is from release run 2 at d1cc3a5 unless another run is
-named.
+Across the hierarchy the own checks pass on functional timing (setup
++7.6 ps at SS, hold +5.6 ps at FF), clock insertion and skew (535.5 ps and
+90.4 ps at SS), SLVT share, utilization, channels, scan flush and x-check.
+Three fail and stay open in `signoff/pending`. Read flat in the shift mode,
+setup from `scan_en` misses at SS by 1,303.3 ps in the west slices, through
+194 buffers in series that each level's sign-off sees only in part, so at SS
+a change of `scan_en` needs 6.8 ns before the clock edge that has to see it
+(`scan_enable_budget`). Two trunk clock pins on rail 5's branch read 61.8 ps
+against 60 ps (`clock_transition`), and trunk clock wire is routed below M5
+at both levels (`clock_layers`).
+
+The requirements count a clean clock-layer report among the exit criteria,
+so the engine is not tagged 1.0. `make handoff` was not run on the new
+layout. On release run 2, read flat with the hand-off constraints, the
+engine missed hold at FF by 11.5 ps on 80 endpoints, which the own flat
+check, counting the port budgets from another reference, passed
+(`signoff/pending`, `handoff_port_hold`).
+
+Every figure below is from cre_slice-route-7 with cre_top-route-11 unless
+another run is named.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice rate, beats per 1,000 cycles | at least 1000 | 1000 | slice bench `workload`, release run 2 |
-| accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, release run 2 |
-| top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 | top bench `workload`, release run 2 |
-| engine cells in synthesis | planned 215,000 | 282,543 (slices 8 x 30,762, top 36,447) | cre_engine-cells-1, 48d0d6f |
-| slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-6, d1cc3a5 |
-| top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-10, d1cc3a5 |
-| slice setup WNS, SS / hold WNS, FF | 0 / 0 | +107.6 ps / +5.8 ps | cre_slice-route-6, d1cc3a5 |
-| top setup WNS, SS / hold WNS, FF | 0 / 0 | +32.7 ps / +3.7 ps | cre_top-route-10, d1cc3a5 |
-| slice clock latency and skew at SS | 270 ps and 40 ps shares | 237.4 ps, 27.1 ps | cre_slice-route-6, d1cc3a5 |
-| IR drop, slice / top | 0.75% / 1.75% | 0.52% / 1.23% | cre_slice-route-6, cre_top-route-10 |
-| slice utilization | 52% to 53% | 52.44% | cre_slice-route-6, d1cc3a5 |
-| slice die area | at most 14,450 um2 | 13,939 um2 (111.024 by 125.55 um) | cre_slice-route-6, d1cc3a5 |
-| top die area, outline | at most 158,000 um2, about 6:1 | 152,682 um2, 950.4 by 160.65 um, 5.9:1 | cre_top-route-10, d1cc3a5 |
-| router and DRC markers | 0 | 0 at both levels | release run 2, d1cc3a5 |
-| flat setup WNS, every corner and mode | 0 | +18.4 ps (SS func) | own check, release run 2 |
-| flat hold WNS, every corner and mode | 0 | +2.7 ps (FF) | own check, release run 2 |
-| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 569.4 / 434.2 / 367.2 ps | own check, release run 2 |
-| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 96.8 / 69.7 / 64.1 ps | own check, release run 2 |
-| clock pins over 60 ps, every corner and mode | 0 | 0 (worst 57.3 ps at SS) | own check, release run 2 |
-| trunk clock wire routed below M5 | 0 | slice 404.1 um, top 304.8 um (pin access 83.6 um and 186.0 um apart), open | own check, release run 2 |
-| SLVT share | at most 28% | 14.9% of the engine | own check, release run 2 |
-| channels between slices | at most 12 um | 8.64 um | own check, release run 2 |
-| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check, release run 2 |
-| control outputs unknown after reset | 0 | 0 at both levels | own check, release run 2 |
-| mutants caught, slice / top | 85% and 70% in control logic | 100% and 100% / 96.7% and 95% | sign-off `mutants`, release run 2 |
+| slice rate, beats per 1,000 cycles | at least 1000 | 1000 with one or more contributions a chunk | slice bench `workload` and `stream`, d4372c9 |
+| accumulate latency, cycles | at most 10 | 8 | slice bench `workload`, d4372c9 |
+| top rate, lowest rail, beats per 1,000 cycles | at least 1000 | 1000 with four contributions a chunk; one contribution a chunk is measured in the slice only | top bench `workload`, d4372c9 |
+| engine cells in synthesis | planned 215,000 | 293,047 (slices 8 x 30,842, top 46,311) | `make cells`, 2ce3396 |
+| slice sign-off | `SIGNOFF PASS` | pass, 28 checks | cre_slice-route-7 |
+| top sign-off | `SIGNOFF PASS` | pass, 29 checks | cre_top-route-11 |
+| slice setup WNS, SS / hold WNS, FF | 0 / 0 | +35.2 ps / +7.5 ps | cre_slice-route-7 |
+| top setup WNS, SS / hold WNS, FF | 0 / 0 | +25.9 ps / +7.2 ps | cre_top-route-11 |
+| `scan_en` to every scan enable, shift mode, setup at SS / hold at FF | 0 / 0 | -1,303.3 ps / +42.0 ps (TT setup +594.4 ps), open | own check `make sta-flat`, shift mode |
+| slice clock latency and skew at SS | 270 ps and 40 ps shares | 225.7 ps, 26.6 ps | cre_slice-route-7 |
+| IR drop, slice / top | 0.75% / 1.75% | 0.51% / 1.23% | cre_slice-route-7, cre_top-route-11 |
+| slice utilization | 52% to 53% | 52.50% | cre_slice-route-7 |
+| slice die area | at most 14,450 um2 | 13,939 um2 (111.024 by 125.55 um) | cre_slice-route-7 |
+| top die area, outline | at most 158,000 um2, about 6:1 | 152,682 um2, 950.4 by 160.65 um, 5.9:1 | cre_top-route-11 |
+| router and DRC markers | 0 | 0 at both levels | cre_slice-route-7, cre_top-route-11 |
+| flat setup WNS, every corner and mode | 0 | +7.6 ps (SS func); -1,303.3 ps (SS shift, from `scan_en`), open | own check `make sta-flat` |
+| flat hold WNS, every corner and mode | 0 | +5.6 ps (FF) | own check `make sta-flat` |
+| clock insertion across the hierarchy, SS / TT / FF | at most 600 ps | 535.5 / 421.0 / 356.0 ps | own check `make sta-clocks` |
+| clock skew across the hierarchy, SS / TT / FF | at most 100 ps | 90.4 / 77.9 / 70.4 ps | own check `make sta-clocks` |
+| clock pins over 60 ps, every corner and mode | 0 | 2 at SS and FF, 1 at TT (worst 61.8 ps at SS), open | own check `make sta-clocks` |
+| trunk clock wire routed below M5 | 0 | slice 372.1 um, top 332.9 um (pin access 97.3 um and 197.3 um apart), open | own check `make clock-layers` |
+| SLVT share | at most 28% | 15.2% of the engine | own check `make slvt-share` |
+| channels between slices | at most 12 um | 8.64 um | own check `make utilization` |
+| scan flush | every chain | 4 of 4 slice chains, 8 of 8 top chains | own check |
+| control outputs unknown after reset | 0 | 0 at both levels | own check |
+| mutants caught, slice / top | 85% and 70% in control logic | 100% and 100% / 96.7% and 95% | sign-off `mutants` |
 
 The engine was planned at 215,000 cells, 25,000 for each slice and 15,000 for
 the top. With `COLLECTIVES` at its smallest accepted value of 8 it
-synthesizes to 282,543 standard cells at 48d0d6f (8 x 30,762 in the slices and
-36,447 at the top), 31% over the plan, and the drain change of a9c07ec adds
-151 cells a slice. The final layouts of cre_slice-route-3 and cre_top-route-6
-held 30.8% more cells than synthesis, mostly hold cells (runs/cre_engine-cells-1.rst).
-No function was added or left out to move the count. `doc/plan.rst` gives
-the breakdown by unit.
+synthesizes to 293,047 standard cells at 2ce3396 (8 x 30,842 in the slices
+and 46,311 at the top), 36% over the plan. The tracker's rows that count
+opened slots add about 9,900 of the top's cells. The final layouts of
+cre_slice-route-3 and cre_top-route-6 held 30.8% more cells than synthesis,
+mostly hold cells (runs/cre_engine-cells-1.rst). No function was added or
+left out to move the count. `doc/plan.rst` gives the breakdown by unit at
+48d0d6f.
 
 RTL freeze: the RTL was frozen at 0c4f5f9. Later changes need a reason from
 a report, a review or a failing test, named in the commit: 43f8d67, eb5ab6b
 and ea37d3d from sign-off reports of the top, and a9c07ec, which takes the
 drain's done and stall events from flops because flat timing missed setup
 by 89.6 ps from `rail7_tx_ready` to a report-queue clock gate (review in
-`doc/design_review.rst`, findings T1 to T4).
+`doc/design_review.rst`, findings T1 to T4). Two repairs follow failing
+tests: the drain starts the next complete slot while the current frame is
+sent (bcab8d5, bca1b4e and 2ce3396), because back-to-back frames left four
+idle cycles and one contribution a chunk could not reach one beat a cycle
+(slice bench run `stream`), and the tracker counts the slots that
+contributions open in the held count (ac9a40d), because a reused identifier
+summed a late peer's contribution of the failed collective before it (top
+bench run `late_peer`).
 
 ## Building and testing
 
