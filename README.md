@@ -14,8 +14,8 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 
 ## Status
 
-Both levels were laid out anew on the RTL of 2ce3396, which mends three
-faults: back-to-back frames of one contribution a chunk left four idle
+Both levels were laid out anew on the RTL of 2ce3396 and the constraints of
+d4c08c9, which mend three faults: back-to-back frames of one contribution a chunk left four idle
 cycles on `tx`, a reused identifier could sum a late peer's contribution of
 the failed collective before it, and no mode timed `scan_en`. The slice is
 cre_slice-route-7 and the top cre_top-route-11, built in the checkout with
