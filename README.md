@@ -15,15 +15,15 @@ the long-life grade (a 4% late derate on every cell delay, 100 ps data and
 ## Status
 
 Both levels were laid out anew on the RTL of 2ce3396 and the constraints of
-d4c08c9, which mend three faults: back-to-back frames of one contribution a chunk left four idle
-cycles on `tx`, a reused identifier could sum a late peer's contribution of
-the failed collective before it, and no mode timed `scan_en`. The slice is
-cre_slice-route-7 and the top cre_top-route-11, built in the checkout with
-the flow of d4372c9. Both pass sign-off: `SIGNOFF PASS cre_slice`
-(28 checks) and `SIGNOFF PASS cre_top` (29 checks). The shift mode now leaves
-`scan_en` free at both levels, so each level's sign-off times its paths to
-that level's scan enables. No ECO patch or metal change was made to the layouts of release run
-2, so no such script is kept.
+d4c08c9, which mend three faults: back-to-back frames of one contribution a
+chunk left four idle cycles on `tx`, a reused identifier could sum a late
+peer's contribution of the failed collective before it, and no mode timed
+`scan_en`. The slice is cre_slice-route-7 and the top cre_top-route-11, built
+in the checkout with the flow of d4372c9. Both pass sign-off: `SIGNOFF PASS
+cre_slice` (28 checks) and `SIGNOFF PASS cre_top` (29 checks). The shift mode
+now leaves `scan_en` free at both levels, so each level's sign-off times its
+paths to that level's scan enables. No ECO patch or metal change was made to
+the layouts of release run 2, so no such script is kept.
 
 Across the hierarchy the own checks pass on functional timing (setup
 +7.6 ps at SS, hold +5.6 ps at FF), clock insertion and skew (535.5 ps and
