@@ -70,17 +70,19 @@ slice-final: slice-route
 	$(call orfs,cre_slice,$(SLICE_RTL),finish)
 
 # Mend the misses that extraction shows after routing, on 5_route.odb into
-# 6_1_fill.odb, swap thresholds on the paths whose hold the new routing left
+# 6_1_fill.odb, route again the clock trunk nets that run below the trunk
+# layers, swap thresholds on the paths whose hold the new routing left
 # short, then write the final report and GDS again from it. The graded
 # views come first, because make expands the whole recipe, and with it the
 # trunk layer, before its first line runs. In a clean checkout the ECO
 # otherwise started with no clock layers (GRT-0062).
 eco_stage = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco) && \
+  $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_trunk_route.tcl RUN_LOG_NAME_STEM=6_0_trunk) && \
   $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_hold.tcl RUN_LOG_NAME_STEM=6_0_vt_hold) && \
   $(call orfs,$(1),$(2),do-6_report do-gds)
 
 slice-eco: $(SLICE_RESULTS)/eco.done
-$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_vt_hold.tcl | $(GRADE_DIR)/grade.json
+$(SLICE_RESULTS)/eco.done: $(wildcard $(SLICE_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_trunk_route.tcl flow/common/clock_routing.tcl flow/common/eco_vt_hold.tcl | $(GRADE_DIR)/grade.json
 	$(MAKE) --no-print-directory slice-final
 	$(call eco_stage,cre_slice,$(SLICE_RTL))
 	touch $@
@@ -125,7 +127,7 @@ top-final: top-route
 	$(call orfs,cre_top,$(TOP_RTL),finish)
 
 top-eco: $(TOP_RESULTS)/eco.done
-$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_vt_hold.tcl | $(GRADE_DIR)/grade.json
+$(TOP_RESULTS)/eco.done: $(wildcard $(TOP_RESULTS)/5_route.odb) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_trunk_route.tcl flow/common/clock_routing.tcl flow/common/eco_vt_hold.tcl | $(GRADE_DIR)/grade.json
 	$(MAKE) --no-print-directory top-final
 	$(call eco_stage,cre_top,$(TOP_RTL))
 	touch $@

@@ -120,6 +120,12 @@ export ECO_PORT_HOLD_PS = 22
 # the port paths left -5.0 ps at u_tracker/entry_taken[5] (cre_top-route-12).
 export ECO_VT_HOLD_MARGIN_PS = 8
 export ECO_VT_SETUP_FLOOR_PS = 30
+# Route again each trunk net with 0.5 um or more of wire below M5 outside
+# its pins' reach. The ECO's full routing left 342.7 um of trunk wire below
+# M5 by the own clock-layer check (cre_top-route-12). Routing the 74 such
+# nets again alone left 323.8 um, and a second pass did not lower it
+# (cre_top-route-13).
+export ECO_TRUNK_LOW_UM = 0.5
 # Leave 30 ps of setup on the paths that hold repair lengthens. The last pass
 # read 37 ps less setup at sign-off than the ECO did, and its hold cells on
 # the desc_valid port's paths left -25.7 ps (cre_top-route-4).
