@@ -103,6 +103,57 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set swaps [expr {$swaps + $slow_swaps}]
 
+# The input ports' paths into the blocks get a margin of their own, as in
+# the ECO (ECO_PORT_HOLD_PS), because flat timing reads them worse than the
+# top does through the blocks' timing views. The top's cells on each such
+# path under the margin go one threshold slower: SLVT to LVT, and LVT
+# buffers and delay cells to RVT.
+set port_swaps 0
+if {[env_var_exists_and_non_empty ECO_VT_PORT_HOLD_PS]} {
+  set port_margin $::env(ECO_VT_PORT_HOLD_PS)
+  set blocks [get_cells -filter "ref_name == cre_slice"]
+  set block_inputs [get_pins -of_objects $blocks -filter "direction == input"]
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to $block_inputs \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
+    if {![llength $ends]} break
+    set candidates {}
+    foreach end $ends {
+      foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || $master eq "cre_slice"} break
+        if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+          lappend candidates [list $pin $cell ${base}_ASAP7_75t_L]
+        } elseif {[regexp {^((BUF|HB)[^_]*)_ASAP7_75t_L$} $master -> base]} {
+          lappend candidates [list $pin $cell ${base}_ASAP7_75t_R]
+        }
+      }
+    }
+    set picks [dict create]
+    foreach candidate $candidates {
+      lassign $candidate pin cell twin_name
+      set twin [get_lib_cells -quiet */$twin_name]
+      if {![llength $twin]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $setup_floor} continue
+      dict set picks [get_full_name $cell] [list $cell [lindex $twin 0]]
+    }
+    utl::info FLW 1013 "Threshold swaps on input port paths into the blocks: round $round, [llength $ends] endpoints under $port_margin ps, [dict size $picks] cells to swap"
+    if {![dict size $picks]} break
+    dict for {name pick} $picks {
+      replace_cell {*}$pick
+      incr port_swaps
+    }
+  }
+  set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to $block_inputs \
+    -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
+  utl::info FLW 1014 "Threshold swaps on input port paths into the blocks: $port_swaps cells, [llength $ends] endpoints still under $port_margin ps"
+}
+set swaps [expr {$swaps + $port_swaps}]
+
 set hold [sta::worst_slack -min]
 utl::info FLW 1007 [format "Threshold swaps: %d cells, hold %.1f ps, setup %.1f ps after" $swaps $hold [sta::worst_slack -max]]
 if {$hold < 0} {

@@ -120,6 +120,11 @@ export ECO_PORT_HOLD_PS = 22
 # the port paths left -5.0 ps at u_tracker/entry_taken[5] (cre_top-route-12).
 export ECO_VT_HOLD_MARGIN_PS = 8
 export ECO_VT_SETUP_FLOOR_PS = 30
+# Swap thresholds on the input ports' paths into the slices under 25 ps.
+# After the trunk reroute, flat timing read -0.6 ps of FF hold from
+# rail5_rx_data[124] into slice 5's receive buffer, where the top read
+# +22.6 ps (cre_top-route-13).
+export ECO_VT_PORT_HOLD_PS = 25
 # Route again each trunk net with 0.5 um or more of wire below M5 outside
 # its pins' reach. The ECO's full routing left 342.7 um of trunk wire below
 # M5 by the own clock-layer check (cre_top-route-12). Routing the 74 such
