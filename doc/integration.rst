@@ -15,7 +15,7 @@ collective-reduction engine*, and the structure behind it in
 
 The outline and pin figures come from the slice's run cre_slice-route-5 and
 the top's run cre_top-route-8. The layouts that you receive,
-cre_slice-route-7 and cre_top-route-12, keep the same outline and pins, and
+cre_slice-route-7 and cre_top-route-13, keep the same outline and pins, and
 the clock, power and IR figures come from them. Both levels pass the
 sign-off command, and so do the project's own checks across the hierarchy,
 except those listed under Open items.
@@ -77,7 +77,7 @@ rail    instance                x, um           y, um             ``core_clk``
 .. figure:: ../runs/cre_top-final.png
    :width: 100%
 
-   The routed top after the ECO stage (cre_top-route-12), rail 0 at the left.
+   The routed top after the ECO stage (cre_top-route-13), rail 0 at the left.
 
 Signal pins
 -----------
@@ -177,38 +177,38 @@ register or macro clock pin, from the pin, with the derates.
 =====================================  =======  =======  =======  ==================
 figure, ps                             SS       TT       FF       run
 =====================================  =======  =======  =======  ==================
-``core_clk`` insertion, latest sink    564.3    439.8    370.7    own check
+``core_clk`` insertion, latest sink    564.7    439.8    370.7    own check
                                                                   ``make
                                                                   sta-clocks``,
-                                                                  cre_top-route-12
-``core_clk``, earliest sink (a top     481.4    368.5    304.8    same
+                                                                  cre_top-route-13
+``core_clk``, earliest sink (a top     481.2    368.4    304.7    same
 register)
-``core_clk``, latest top register      564.3    434.1    360.4    same
-``core_clk`` skew across the           82.9     71.3     65.9     same
+``core_clk``, latest top register      564.7    434.4    360.5    same
+``core_clk`` skew across the           83.4     71.4     66.0     same
 hierarchy
 ``apb_clk`` insertion, latest and      99.8,    72.0,    57.6,    same
 earliest sink                          87.7     64.5     51.7
-``core_clk`` mean arrival at the       478.8    367.8    304.9    sign-off,
-top's registers (the port budgets'                                cre_top-route-12
+``core_clk`` mean arrival at the       479.0    368.0    305.1    sign-off,
+top's registers (the port budgets'                                cre_top-route-13
 reference)
 ``apb_clk`` mean arrival at its        83.6     61.8     49.7     sign-off,
-registers                                                         cre_top-route-12
+registers                                                         cre_top-route-13
 slice clock latency from its own pin   225.7                      sign-off,
 (mean arrival)                                                    cre_slice-route-7
 =====================================  =======  =======  =======  ==================
 
 The sign-off mean lies midway between the early and late arrival, so it
 reads lower than the own check's late figures. Sign-off's port skew of the
-top, the spread of the port registers about the mean, is 38.2 ps
-(cre_top-route-12).
+top, the spread of the port registers about the mean, is 38.4 ps
+(cre_top-route-13).
 
 The limits across the hierarchy are 600 ps of insertion, 100 ps of skew and 60
 ps of clock transition, and the engine is within all three. The worst clock
 pins are the inputs of ``clkbuf_trunk_18`` and ``clkbuf_trunk_24``, 52.2 ps
 at SS, 48.6 ps at TT and 47.7 ps at FF, and the slices' pin buffers see at
 most 30.6 ps at SS. The slices' registers and macros arrive 489.3 ps to
-561.4 ps at SS, slice 4 latest, and the top's registers 481.4 ps to
-564.3 ps.
+561.4 ps at SS, slice 4 latest, and the top's registers 481.2 ps to
+564.7 ps.
 
 Port budgets
 ------------
@@ -277,10 +277,10 @@ The shift mode leaves it free and times its paths to every scan enable, the
 ``SE`` pins of the scan flops and clock gates, at the 10 ns shift period
 against the 4.5 ns budget of the table. Each level's sign-off meets that
 budget at its own ``scan_en`` pin. Read flat (own check ``make sta-flat`` on
-cre_slice-route-7 with cre_top-route-12), the paths reach all 51,709 scan
-enables of the engine. Hold passes at every corner (39.0 ps at FF), and
-setup passes at TT (586.8 ps) and FF (1,661.1 ps), but at SS it misses by
-1,301.0 ps in the west slices, where the path runs through 207 cells in
+cre_slice-route-7 with cre_top-route-13), the paths reach all 51,709 scan
+enables of the engine. Hold passes at every corner (37.4 ps at FF), and
+setup passes at TT (586.4 ps) and FF (1,659.8 ps), but at SS it misses by
+1,301.5 ps in the west slices, where the path runs through 207 cells in
 series. At SS a change of ``scan_en`` at the pin must therefore be stable
 3.2 ns after a ``core_clk`` edge, 6.8 ns before the edge that has to see it,
 until the tree is rebuilt (see Open items). The engine does not time a
@@ -339,7 +339,8 @@ feed in the analysis                   three points on each M9 strap of the
 The points are written into ``signoff/cre_top.bumps.toml`` by
 ``make top-bumps`` from each floorplan, and the table gives the map of
 cre_top-route-8, which release runs 1 and 2, cre_top-route-11 and
-cre_top-route-12 wrote again unchanged.
+cre_top-route-12 wrote again unchanged. cre_top-route-13 keeps the floorplan
+of cre_top-route-12.
 
 IR drop
 ~~~~~~~
@@ -355,7 +356,7 @@ level        limit              measured            run
 ===========  =================  ==================  =========================
 slice        0.75% (5.3 mV)     VDD 0.51% (3.6      cre_slice-route-7
                                 mV), VSS 0.44%
-top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-12
+top          1.75% (12.3 mV)    VDD 0.65%, VSS      cre_top-route-13
                                 1.23% (8.6 mV)
 engine       2.5%               VDD 1.16%, VSS      sum of the two, an
                                 1.67%               upper bound
@@ -367,7 +368,7 @@ figures, 1.34% of the supply remains on VDD and 0.83% on VSS (9.4 mV and
 5.8 mV). The drop above the bump points must fit in that margin, unless your
 chip's budget gives the engine the whole limit from the bump points.
 
-The engine draws 523.8 mW in sign-off (cre_top-route-12), of which each slice
+The engine draws 523.8 mW in sign-off (cre_top-route-13), of which each slice
 takes 64.4 mW (cre_slice-route-7), about 92 mA at 0.7 V. Sign-off takes the
 staging macros' power from their Liberty views, which gives them 51.6 mW of
 each slice's power. The specification takes each staging macro at 2 mW, so
@@ -581,7 +582,7 @@ Open items
 ----------
 
 The items below are open against the specification's limits. Each figure
-comes from cre_slice-route-7 with cre_top-route-12 (the own checks of both
+comes from cre_slice-route-7 with cre_top-route-13 (the own checks of both
 together), unless the row names another run.
 
 .. list-table::
@@ -593,24 +594,24 @@ together), unless the row names another run.
      - limit
      - run
    * - setup from ``scan_en`` in the shift mode, read flat
-     - -1,301.0 ps at SS on 4,373 scan enables in the west slices, through
+     - -1,301.5 ps at SS on 4,380 scan enables in the west slices, through
        207 cells in series. Each level's sign-off meets the 4.5 ns budget
        at its own pin, and the slice's timing views carry no arc for
        ``scan_en``.
      - 0
      - own check ``make sta-flat``
    * - clock trunk wire below M5
-     - slice 372.1 um on 70 nets, top 342.7 um on 147 nets, with 97.3 um and
-       203.2 um of pin access counted apart
+     - slice 372.1 um on 70 nets, top 323.8 um on 145 nets, with 97.3 um and
+       204.9 um of pin access counted apart
      - 0
      - own check ``make clock-layers``
    * - input hold under the hand-off constraints, read flat
-     - -7.3 ps at FF, the worst from ``rail5_rx_data[124]`` into
+     - -5.0 ps at FF, the worst from ``rail5_rx_data[124]`` into
        ``g_rail[5].u_slice/u_rx_buffer``. The own flat check, which counts
        the port budgets from the mean over every register of the engine,
-       reads +0.5 ps at its worst.
+       reads +1.5 ps on that path and +1.0 ps at its worst.
      - 0
-     - ``make handoff``, cre_top-route-12
+     - ``make handoff``, cre_top-route-13
    * - engine cells
      - 293,047 in synthesis (eight slices of 30,842 and a top of 46,311)
      - planned 215,000

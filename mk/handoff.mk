@@ -4,7 +4,7 @@
 HANDOFF_SLICE_RESULTS ?= $(SLICE_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_SLICE_RUN ?= cre_slice-route-7
-HANDOFF_TOP_RUN ?= cre_top-route-12
+HANDOFF_TOP_RUN ?= cre_top-route-13
 
 # Constraints from this commit, so that edits not yet committed stay out of
 # the hand-off. Give it empty to read the checkout's.

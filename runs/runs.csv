@@ -33,3 +33,4 @@ cre_top-route-10,d1cc3a5,cre_top,final,0.033,,0.004,0,0,7669,50543,signoff figur
 cre_slice-route-7,d4372c9,cre_slice,final,0.035,0.000,0.007,0,0,4845,36220,signoff figures; two-frame drain and reserved header bits out of the frame entries (2ce3396); scan_en timed in shift; ECO port buffers from 60 ps and halfway to far drivers; IR 0.51%; utilization 52.50%; SIGNOFF PASS
 cre_top-route-11,1aa0ea3,cre_top,final,0.026,,0.007,0,0,9242,60436,signoff figures; slices of cre_slice-route-7; tracker counts opened slots (ac9a40d); scan_en timed in shift; 3 delay buffers a rail; SIGNOFF PASS; flat setup +7.6 ps func and -1303.3 ps shift at SS (scan_en chain); skew 90.4 ps; two clock pins at 61.8 ps; trunk wire below M5 332.9 um
 cre_top-route-12,97e09b2,cre_top,final,0.022,,0.002,0,0,9214,60144,signoff figures; slices of cre_slice-route-7; trunk runs to the slice pins at 40 um (b1c68ce); 4 delay buffers a rail; port paths into the slices held against 22 ps; 13 SLVT and 17 RVT threshold swaps; SIGNOFF PASS; worst clock pin 52.2 ps; flat setup +22.1 ps func and -1301.0 ps shift at SS; flat hold +0.5 ps; skew 82.9 ps; trunk wire below M5 342.7 um
+cre_top-route-13,88c0221,cre_top,final,0.022,,0.002,0,0,9214,60144,signoff figures; layout of cre_top-route-12 with the 74 trunk nets below M5 routed again (7153054) and 98 input port buffers into the slices swapped to RVT (88c0221); SIGNOFF PASS; trunk wire below M5 323.8 um; flat setup +22.0 ps func and -1301.5 ps shift at SS; flat hold +1.0 ps; skew 83.4 ps; worst clock pin 52.2 ps

@@ -20,11 +20,11 @@ cre_top,core_area_um2,151655
 cre_top,die_area_um2,152682
 cre_top,excepted_endpoints,248
 cre_top,exceptions,11
-cre_top,hold_slack_ns,0.001636
+cre_top,hold_slack_ns,0.001642
 cre_top,max_delays_ns,1.25
 cre_top,period_ns,1.25
 cre_top,power_mw,523.846
-cre_top,setup_slack_ns,0.022406
+cre_top,setup_slack_ns,0.021961
 cre_top,synth_cells,46303
 cre_top,timed_endpoints,69037
-cre_top,wire_length_um,495519
+cre_top,wire_length_um,495528
