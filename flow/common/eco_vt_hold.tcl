@@ -19,140 +19,112 @@ set margin $::env(ECO_VT_HOLD_MARGIN_PS)
 set setup_floor $::env(ECO_VT_SETUP_FLOOR_PS)
 utl::info FLW 1006 [format "Threshold swaps: hold %.1f ps, setup %.1f ps before" [sta::worst_slack -min] [sta::worst_slack -max]]
 
-# Swap the SLVT cells of each path under the margin to LVT, where setup
-# through the cell keeps the floor
+# The slower twin of a cell, for the steps named: slvt takes SLVT cells to
+# LVT, buffers takes LVT buffers and delay cells to RVT. Empty for any other.
+proc slower_twin {master steps} {
+  if {"slvt" in $steps && [regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {"buffers" in $steps && [regexp {^((BUF|HB)[^_]*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+# Each path's cells that have a slower twin, walking back from the endpoint
+# to the launching register or port, as {pin cell twin}. Names the
+# endpoints without one in the variable that stuck names. Reads the paths
+# first, since any later timing query frees them.
+proc swap_candidates {ends steps stuck} {
+  upvar $stuck without
+  set without {}
+  set candidates {}
+  foreach end $ends {
+    set found 0
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} break
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || $master eq "cre_slice"} break
+      set twin [slower_twin $master $steps]
+      if {$twin eq ""} continue
+      lappend candidates [list $pin $cell $twin]
+      set found 1
+    }
+    if {!$found} {
+      lappend without [get_full_name [$end pin]]
+    }
+  }
+  return $candidates
+}
+
+# Swap the candidates where setup through the cell keeps the floor, and
+# return the number of cells swapped
+proc swap_cells {candidates setup_floor} {
+  set picks [dict create]
+  foreach candidate $candidates {
+    lassign $candidate pin cell twin_name
+    set twin [get_lib_cells -quiet */$twin_name]
+    if {![llength $twin]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $setup_floor} continue
+    dict set picks [get_full_name $cell] [list $cell [lindex $twin 0]]
+  }
+  dict for {name pick} $picks {
+    replace_cell {*}$pick
+  }
+  return [dict size $picks]
+}
+
+# Swap the SLVT cells of each path under the margin to LVT
 set swaps 0
 set stuck {}
 for {set round 0} {$round < 8} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   if {![llength $ends]} break
-
-  # Read the paths first, since any later timing query frees them
-  set candidates {}
-  set stuck {}
-  foreach end $ends {
-    set found 0
-    # Walk back from the endpoint to the launching register or port
-    foreach pin [lrange [[$end path] pins] 1 end] {
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} break
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || $master eq "cre_slice"} break
-      if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} continue
-      lappend candidates [list $pin $cell $base]
-      set found 1
-    }
-    if {!$found} {
-      lappend stuck [get_full_name [$end pin]]
-    }
-  }
-
-  # Swap where setup through the cell keeps the floor
-  set picks [dict create]
-  foreach candidate $candidates {
-    lassign $candidate pin cell base
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
-    if {![llength $twin]} continue
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < $setup_floor} continue
-    dict set picks [get_full_name $cell] [list $cell [lindex $twin 0]]
-  }
-  utl::info FLW 1009 "Threshold swaps: round $round, [llength $ends] endpoints under the margin, [dict size $picks] cells to swap"
-  if {![dict size $picks]} break
-  dict for {name pick} $picks {
-    replace_cell {*}$pick
-    incr swaps
-  }
+  set swapped [swap_cells [swap_candidates $ends slvt stuck] $setup_floor]
+  utl::info FLW 1009 "Threshold swaps: round $round, [llength $ends] endpoints under the margin, $swapped cells to swap"
+  if {!$swapped} break
+  incr swaps $swapped
 }
 
 # Where a path still misses and has no SLVT cell, swap its LVT buffers to
 # RVT. The flow keeps RVT for the clock gate and the port driver, so this
 # serves only the few paths that would miss otherwise.
-set slow_swaps 0
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
   if {![llength $ends]} break
-  set candidates {}
-  foreach end $ends {
-    foreach pin [lrange [[$end path] pins] 1 end] {
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} break
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || $master eq "cre_slice"} break
-      if {![regexp {^((BUF|HB)[^_]*)_ASAP7_75t_L$} $master -> base]} continue
-      lappend candidates [list $pin $cell $base]
-    }
-  }
-  set picks [dict create]
-  foreach candidate $candidates {
-    lassign $candidate pin cell base
-    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
-    if {![llength $twin]} continue
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup < $setup_floor} continue
-    dict set picks [get_full_name $cell] [list $cell [lindex $twin 0]]
-  }
-  utl::info FLW 1010 "Threshold swaps to RVT: round $round, [llength $ends] endpoints missing, [dict size $picks] buffers to swap"
-  if {![dict size $picks]} break
-  dict for {name pick} $picks {
-    replace_cell {*}$pick
-    incr slow_swaps
-  }
+  set swapped [swap_cells [swap_candidates $ends buffers missing] $setup_floor]
+  utl::info FLW 1010 "Threshold swaps to RVT: round $round, [llength $ends] endpoints missing, $swapped buffers to swap"
+  if {!$swapped} break
+  incr swaps $swapped
 }
-set swaps [expr {$swaps + $slow_swaps}]
 
 # The input ports' paths into the blocks get a margin of their own, as in
 # the ECO (ECO_PORT_HOLD_PS), because flat timing reads them worse than the
 # top does through the blocks' timing views. The top's cells on each such
 # path under the margin go one threshold slower: SLVT to LVT, and LVT
 # buffers and delay cells to RVT.
-set port_swaps 0
 if {[env_var_exists_and_non_empty ECO_VT_PORT_HOLD_PS]} {
   set port_margin $::env(ECO_VT_PORT_HOLD_PS)
   set blocks [get_cells -filter "ref_name == cre_slice"]
   set block_inputs [get_pins -of_objects $blocks -filter "direction == input"]
+  set port_swaps 0
   for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to $block_inputs \
       -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
     if {![llength $ends]} break
-    set candidates {}
-    foreach end $ends {
-      foreach pin [lrange [[$end path] pins] 1 end] {
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -quiet -of_objects $pin]
-        if {![llength $cell]} continue
-        set master [get_property $cell ref_name]
-        if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || $master eq "cre_slice"} break
-        if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
-          lappend candidates [list $pin $cell ${base}_ASAP7_75t_L]
-        } elseif {[regexp {^((BUF|HB)[^_]*)_ASAP7_75t_L$} $master -> base]} {
-          lappend candidates [list $pin $cell ${base}_ASAP7_75t_R]
-        }
-      }
-    }
-    set picks [dict create]
-    foreach candidate $candidates {
-      lassign $candidate pin cell twin_name
-      set twin [get_lib_cells -quiet */$twin_name]
-      if {![llength $twin]} continue
-      set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup < $setup_floor} continue
-      dict set picks [get_full_name $cell] [list $cell [lindex $twin 0]]
-    }
-    utl::info FLW 1013 "Threshold swaps on input port paths into the blocks: round $round, [llength $ends] endpoints under $port_margin ps, [dict size $picks] cells to swap"
-    if {![dict size $picks]} break
-    dict for {name pick} $picks {
-      replace_cell {*}$pick
-      incr port_swaps
-    }
+    set swapped [swap_cells [swap_candidates $ends {slvt buffers} missing] $setup_floor]
+    utl::info FLW 1013 "Threshold swaps on input port paths into the blocks: round $round, [llength $ends] endpoints under $port_margin ps, $swapped cells to swap"
+    if {!$swapped} break
+    incr port_swaps $swapped
   }
   set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to $block_inputs \
     -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_margin]
   utl::info FLW 1014 "Threshold swaps on input port paths into the blocks: $port_swaps cells, [llength $ends] endpoints still under $port_margin ps"
+  incr swaps $port_swaps
 }
-set swaps [expr {$swaps + $port_swaps}]
 
 set hold [sta::worst_slack -min]
 utl::info FLW 1007 [format "Threshold swaps: %d cells, hold %.1f ps, setup %.1f ps after" $swaps $hold [sta::worst_slack -max]]
