@@ -69,7 +69,9 @@ router and DRC markers          0             0                   0
 ==============================  ============  ==================  ==================
 
 The die, the pins, the bump map and the slice stay as they were. The
-slice's sign-off was not run again.
+slice's sign-off was run again on cre_slice-route-7 in the same checkout
+(``signoff run signoff/cre_slice.toml --record -j 6``) and passed its 28
+checks with the same figures.
 
 Across the hierarchy
 --------------------
